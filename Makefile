@@ -8,8 +8,9 @@ FLOW_DIR := build/flow
 LOG_DIR := $(FLOW_DIR)/logs
 
 RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
-FLOW_CONSTRAINTS := constraints/flow.sdc constraints/common.sdc
-FLOW_SCRIPTS := flow/settings.tcl flow/report.tcl
+FLOW_CONSTRAINTS := constraints/flow.sdc constraints/common.sdc constraints/macro_margin.sdc
+MODE_CONSTRAINTS := $(foreach mode,func bist shift,constraints/$(mode).sdc)
+FLOW_SCRIPTS := flow/settings.tcl flow/report.tcl flow/timing.tcl
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LAYOUT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -90,25 +91,25 @@ $(FLOW_DIR)/5_place.key: $(FLOW_DIR)/4_pdn.odb flow/place.tcl flow/settings.tcl 
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/5_place.key
 	$(call run_stage,5_place,place)
 
-$(FLOW_DIR)/5_cts.key: $(FLOW_DIR)/5_place.odb flow/cts.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) FORCE
+$(FLOW_DIR)/5_cts.key: $(FLOW_DIR)/5_place.odb flow/cts.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) $(MODE_CONSTRAINTS) FORCE
 	$(write_key)
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.key
 	$(call run_stage,5_cts,cts)
 
-$(FLOW_DIR)/6_route.key: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) signoff/pending FORCE
+$(FLOW_DIR)/6_route.key: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) $(MODE_CONSTRAINTS) signoff/pending FORCE
 	$(write_key)
 
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/6_route.key
 	$(call run_stage,6_route,route)
 
-$(FLOW_DIR)/6_eco.key: $(FLOW_DIR)/6_route.odb flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) signoff/pending FORCE
+$(FLOW_DIR)/6_eco.key: $(FLOW_DIR)/6_route.odb flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) $(MODE_CONSTRAINTS) signoff/pending FORCE
 	$(write_key)
 
 $(FLOW_DIR)/6_eco.odb: $(FLOW_DIR)/6_eco.key
 	$(call run_stage,6_eco,eco)
 
-$(FLOW_DIR)/final.key: $(FLOW_DIR)/6_eco.odb flow/finish.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) signoff/pending FORCE
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/6_eco.odb flow/finish.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) $(MODE_CONSTRAINTS) signoff/pending FORCE
 	$(write_key)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key

@@ -1,15 +1,11 @@
 source flow/settings.tcl
 source flow/report.tcl
+source flow/timing.tcl
 
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
+read_timing_libraries
 read_db $build/5_place.odb
-read_sdc constraints/flow.sdc
+read_timing_constraints
+define_timing_scenes
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_estimate_layer
 set_dont_use $dont_use
@@ -175,11 +171,11 @@ foreach net [lsort -unique $old_links] {
 
 # SCAN LINKS BETWEEN THE TREES
 # In scan mode the register port's flops take clk through the test clock mux, so a chain link
-# between one of them and a core flop is timed there alone: the flow's constraints keep reg_clk
-# apart from clk and give such a link no hold check. Each of these links gets a delay cell that
-# covers the skew between the two trees. The tester drives scan_in at the core's mean arrival, so a
-# chain that starts at a register port flop counts as such a link too, with two delay cells: the
-# hold check there bears the derate of the register tree behind the mux (r07 met it by 0.1 ps).
+# between one of them and a core flop crosses from one tree to the other. Each of these links gets
+# a delay cell that covers the skew between the two trees before hold repair sees the link in the
+# shift scenes. The tester drives scan_in at the core's mean arrival, so a chain that starts at a
+# register port flop counts as such a link too, with two delay cells, since the hold check there
+# bears the derate of the register tree behind the mux.
 set crossing_links 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set previous {}
@@ -311,10 +307,12 @@ set register_flops [get_fanout -from $mux_output -endpoints_only -flat]
 set core_mean [mean [lmap pin [flop_clock_pins] { get_property $pin arrival_min_rise }]]
 lassign [$mux getLocation] mux_x mux_y
 
-set_case_analysis 1 [get_ports scan_mode]
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
 for {set round 0} {$round < 4} {incr round} {
   set tap [[[$mux_input getNet] getFirstOutput] getInst]
-  set register_mean [mean [lmap pin $register_flops { get_property $pin arrival_min_rise }]]
+  set register_mean [mean [lmap pin $register_flops { clock_arrival $pin [timing_scene shift fast] early }]]
   set offset [expr {$register_mean - $core_mean}]
   puts [format "test clock mux: register port flops %.1f ps from the mean at FF, on %s" $offset [$tap getName]]
   if {abs($offset) <= $macro_clock_tolerance} {
@@ -338,13 +336,12 @@ for {set round 0} {$round < 4} {incr round} {
   global_route
   estimate_parasitics -global_routing
 }
-set_case_analysis 0 [get_ports scan_mode]
 
 # TIMING REPAIR
 # The constraints are read again now that the tree stands, so that the port delays count from
 # the mean arrival at the flops.
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
+read_timing_constraints
 global_connect
 estimate_parasitics -placement
 repair_timing -setup

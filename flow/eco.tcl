@@ -1,16 +1,12 @@
 source flow/settings.tcl
 source flow/report.tcl
+source flow/timing.tcl
 
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
+read_timing_libraries
 read_db $build/6_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
+read_timing_constraints
+define_timing_scenes
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -18,9 +14,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ROUTED TIMING
 read_spef $build/6_route.spef
 
-set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-puts [format "routed: setup %.1f ps at SS, hold %.1f ps at FF" $setup $hold]
+set setup [worst_scene_slack max]
+set hold [worst_scene_slack min]
+puts [format "routed: setup %.1f ps at SS, hold %.1f ps at FF, worst of every mode" $setup $hold]
 
 # REPAIR
 # Setup and hold misses left after routing are repaired on the extracted wires. The fillers make

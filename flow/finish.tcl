@@ -1,16 +1,12 @@
 source flow/settings.tcl
 source flow/report.tcl
+source flow/timing.tcl
 
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
+read_timing_libraries
 read_db $build/6_eco.odb
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
+read_timing_constraints
+define_timing_scenes
 read_spef $build/6_eco.spef
 
 set block [ord::get_db_block]
@@ -101,14 +97,18 @@ foreach net [lrange [unrouted_nets] 0 19] {
 set figures [clock_figures]
 dict set figures loose_supply_pins $loose
 write_summary final $figures
-foreach corner {slow fast} side {max min} word {setup hold} {
-  set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
-  if {$slack < 0.0} {
-    lappend faults [list slack $word/flow/$corner [format "%s slack %.1f ps at %s" $word $slack $corner]]
+foreach mode $timing_modes {
+  foreach corner {slow fast} side {max min} word {setup hold} {
+    set scene [timing_scene $mode $corner]
+    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+    if {$slack < 0.0} {
+      lappend faults [list slack $word/flow/$scene [format "%s slack %.1f ps in %s at %s" $word $slack $mode $corner]]
+    }
   }
 }
 report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/reports/final_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded -digits 1 > $build/reports/final_hold_paths.txt
+report_checks -path_delay min -scenes [timing_scene shift fast] -group_path_count 20 -format full_clock_expanded -digits 1 > $build/reports/final_shift_hold_paths.txt
 report_design_area
 
 stop_on_faults $faults

@@ -77,12 +77,11 @@ proc worst_slack {corner side args} {
 # One line a figure, in ps and um2, in build/flow/reports/STAGE.txt and the log.
 proc write_summary {stage figures} {
   global build
-  set corners {slow fast}
-  foreach corner $corners {
-    set scene [sta::find_scene $corner]
+  foreach name [timing_scenes] {
+    set scene [sta::find_scene $name]
     foreach side {max min} word {setup hold} {
-      dict set figures ${word}_wns_$corner [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
-      dict set figures ${word}_tns_$corner [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+      dict set figures ${word}_wns_$name [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
+      dict set figures ${word}_tns_$name [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
     }
   }
 

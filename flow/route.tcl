@@ -1,16 +1,12 @@
 source flow/settings.tcl
 source flow/report.tcl
+source flow/timing.tcl
 
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
+read_timing_libraries
 read_db $build/5_cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/flow.sdc
+read_timing_constraints
+define_timing_scenes
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_estimate_layer
 set_dont_use $dont_use
@@ -41,7 +37,7 @@ write_summary 6_groute_repaired [dict create overflow 0 congested_edges [congest
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/reports/groute_paths.txt
 
 # A placement that misses setup by this much on global routes is not worth routing in detail.
-set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set setup [worst_scene_slack max]
 if {$setup < $route_setup_floor} {
   puts [format "global route: setup %.1f ps at SS, below the floor of %.1f ps, so detailed routing is left out" $setup $route_setup_floor]
   exit 1

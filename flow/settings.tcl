@@ -68,6 +68,8 @@ set reset_ports {rst_n reg_rst_n}
 set port_buffer_cell BUFx4_ASAP7_75t_R
 
 # CLOCK TREE
+set timing_modes {func bist shift}  ;# from the tree on, each mode at SS and FF
+set macro_margin_modes {func bist}
 set clock_estimate_layer M5         ;# clock wires are estimated as routed on M5
 set macro_clock_buffer BUFx16f_ASAP7_75t_R
 set macro_clock_lead 50.0           ;# ps at FF, macro clock pins ahead of the flops that drive them
