@@ -2,8 +2,9 @@ Runs
 ====
 
 Setup slack is at SS and hold slack at FF. Slacks before routing use estimated wires. Area is the
-standard cell area without the macros (35,393 um2). Each run that decided something has a record
-beside this table.
+standard cell area without the macros (35,393 um2). Router violations are the markers that the
+router left; sign-off DRC counts the rule faults that the sign-off command found in the GDS, where
+it ran. Each run that decided something has a record beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -16,12 +17,14 @@ beside this table.
      - hold (ps)
      - overflow
      - router violations
+     - sign-off DRC
      - cells, area (um2)
    * - r01
      - 9f846f0
      - synthesis, 64 PTT entries
      - -264.5 (estimate)
      - -54,579
+     - 
      - 
      - 
      - 
@@ -34,6 +37,7 @@ beside this table.
      - +24.3 (ideal clocks)
      - 0
      - 
+     - 
      - 81,975, 15,382 with taps
    * - r03
      - 294a401
@@ -42,6 +46,7 @@ beside this table.
      - -41.5
      - +16.0 (ideal clocks)
      - 0
+     - 
      - 
      - 82,810 synthesized
    * - r04
@@ -52,6 +57,7 @@ beside this table.
      - +7.7
      - 0
      - 0
+     - 
      - 98,144, 16,326
    * - r05
      - 1ebb774 layout
@@ -59,6 +65,7 @@ beside this table.
      - +3.1
      - 0
      - +7.6
+     - 0
      - 0
      - 0
      - 98,144, 16,326
@@ -70,6 +77,7 @@ beside this table.
      - +7.2
      - 0
      - 0
+     - 
      - 100,299, 16,743
    * - r07
      - f216bb6
@@ -79,10 +87,12 @@ beside this table.
      - +6.5
      - 0
      - 0
+     - 44 (M7 width)
      - 97,858, 16,524
    * - r08
      - bcb6da6
      - stopped in sign-off
+     - 
      - 
      - 
      - 
@@ -95,6 +105,7 @@ beside this table.
      - +19.5
      - 0
      - +4.8 (+0.3 in shift)
+     - 0
      - 0
      - 0
      - 98,730, 16,725
