@@ -345,3 +345,7 @@ direction rather than 390: 153 flops with the output inverters that ASAP7's flop
 compares (search and invalidation) and read ports of about 230 bits. 26 entries give 81,975 cells,
 nearest the target (24 give 78,878 and 28 give 85,466), so ``PTT_ENTRIES`` is 26 and the miss
 bandwidth is 13 M misses/s per direction. The run records give the counts.
+
+The size target is this plan's, about 82,000 cells. The specification's ``cells`` limit is a
+ceiling on the synthesized count, set at twice the estimate because synthesis settings alone move
+the count by about half, and the size check allows 1.5 times it.
