@@ -252,7 +252,11 @@ Clocks, resets and test
   holds ``mbist_mode`` at 1; ``shift`` holds ``scan_mode`` at 1 with ``clk`` at 10 ns and leaves
   ``scan_en`` free, with the tester's delays. A clock gate whose SE is held at 1 passes no edge in
   the timer, so holding ``scan_en`` would leave every gated scan flop untimed in shift, in the flow
-  and at sign-off alike. The flow's own constraints hold only ``scan_mode`` at 0 for the same reason.
+  and at sign-off alike.
+- Synthesis and placement time ``func`` and ``bist`` merged, with ``mbist_mode`` bounded as a strap
+  and both scan straps at 0. From the clock tree on, each stage of the layout times and repairs the
+  three modes with their own constraints at SS and FF, six scenes in all, and ``func`` and ``bist``
+  also carry the macro margin (paths into and out of the macros timed 30 ps short).
 - After the tree the chains are ordered again leaf by leaf, so that few scan links cross between
   clock leaves: 2,459 links cross in place of 18,688, and hold repair needs 7,708 cells in place of
   11,658. The links between the register port's tree and the core's each carry a delay cell. A
