@@ -12,17 +12,27 @@ mkdir -p $log_dir
 rm -rf $log_dir/*
 config=signoff/lanyard_ntb.toml
 
-run_step function 30 signoff run $config -j 8 --only lock,design,bench,coverage --out build/ci/function
+# LAYOUT
+# The early check needs only the placed layout, so it runs beside the rest of the flow. Its
+# audit of the shift mode takes one core for about ten minutes and is the longest step of CI.
+start_step place 20 -- make place
 
-run_step mutants 60 signoff run $config -j 8 --only lock,mutants --out build/ci/mutants
+start_step flow 60 needs place -- make flow
 
-run_step flow 60 make flow
+start_step early 25 needs place -- signoff run $config -j 9 --early build/flow/5_place.def --out build/ci/early
 
-run_step equiv 30 make equiv
+start_step equiv 30 needs flow -- make equiv
 
-run_step early 25 signoff run $config -j 8 --early build/flow/5_place.def --out build/ci/early
+# FUNCTION
+# Both runs need only the sources. The mutants start when the function run ends, so the two
+# take 4 cores between them.
+start_step function 30 -- signoff run $config -j 4 --only lock,design,bench,coverage --out build/ci/function
 
-own_checks
+start_step mutants 60 after function -- signoff run $config -j 4 --only lock,mutants --out build/ci/mutants
 
+# OWN CHECKS
+own_checks place flow
+
+finish_steps
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -5,31 +5,37 @@ source scripts/steps.sh
 
 # The bench runs here too, since its white-box checks (the stall queue's capture) stay out of the
 # sign-off command's bench. The floorplan is judged on the placed layout, the scan chains, the
-# macro slack and the shift hold on the routed one, with its tree and parasitics.
+# macro slack and the shift hold on the routed one, with its tree and parasitics. The checks start
+# after the steps named by $1 (placed layout) and $2 (routed layout), where CI builds them.
 own_checks() {
+    local placed=${1:+needs $1}
+    local routed=${2:+needs $2}
     local placed_def=build/flow/5_place.def
     local final_def=build/flow/final.def
     local final_spef=build/flow/6_eco.spef
 
-    run_step bench 20 make bench
+    # The bench is compiled at -O1, as the sign-off command compiles its own. Make hands these
+    # settings down to Verilator's makefile, and they halve the compile (274 s to 125 s on 4
+    # cores). One large file of the model takes most of it, so 4 cores do as well as 8.
+    start_step bench 20 -- make bench BENCH_JOBS=4 OPT_FAST=-O1 OPT_GLOBAL=-O1
 
-    run_step xcheck 10 make xcheck
+    start_step xcheck 10 -- make xcheck
 
-    run_step scanshift 15 make scanshift
+    start_step scanshift 15 $routed -- make scanshift
 
-    run_own_check floorplan env FLOORPLAN_DEF=$placed_def FLOW_SETTINGS=flow/settings.tcl \
+    start_step floorplan 10 check $placed -- env FLOORPLAN_DEF=$placed_def FLOW_SETTINGS=flow/settings.tcl \
         openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-    run_own_check scan env LAYOUT_DEF=$final_def \
+    start_step scan 10 check $routed -- env LAYOUT_DEF=$final_def \
         openroad -exit -no_init -no_splash scripts/check_scan.tcl
 
-    run_own_check macro_slack env LAYOUT_DEF=$final_def LAYOUT_SPEF=$final_spef \
+    start_step macro_slack 10 check $routed -- env LAYOUT_DEF=$final_def LAYOUT_SPEF=$final_spef \
         openroad -exit -no_init -no_splash scripts/check_macro_slack.tcl
 
-    run_own_check shift_si env LAYOUT_DEF=$final_def LAYOUT_SPEF=$final_spef \
+    start_step shift_si 10 check $routed -- env LAYOUT_DEF=$final_def LAYOUT_SPEF=$final_spef \
         openroad -exit -no_init -no_splash scripts/check_shift_si.tcl
 
-    run_own_check slvt tclsh scripts/check_slvt.tcl build/flow/final.v
+    start_step slvt 10 check $routed -- tclsh scripts/check_slvt.tcl build/flow/final.v
 }
 
 if [ "${BASH_SOURCE[0]}" = "$0" ]; then
@@ -37,6 +43,7 @@ if [ "${BASH_SOURCE[0]}" = "$0" ]; then
     mkdir -p $log_dir
     rm -rf $log_dir/*
     own_checks
+    finish_steps
     echo "$passed passed, $failed failed"
     [ "$failed" -eq 0 ]
 fi
