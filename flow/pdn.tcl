@@ -28,6 +28,32 @@ set m7_pair [expr {2 * $m7_width + $m7_spacing}]
 set m7_pairs [expr {int(($core_width - $m7_pair) / $m7_pitch) + 1}]
 set m7_offset [expr {($core_width - ($m7_pairs - 1) * $m7_pitch - $m7_pair) / 2 + $m7_width / 2}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+
+# Each stall queue column lay under a single M7 pair, whose straps carried the column's current up
+# to 20 um along M7 to the nearest chip M8 strap. Further pairs beside it, at the closest spacing
+# and over the core's whole height, fill the column's width, so each rail has three straps there
+# and each strap its own feed points.
+set core_left [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set column_pitch [expr {2 * ($m7_width + $m7_spacing)}]
+set columns [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    set outline [$inst getBBox]
+    dict set columns [ord::dbu_to_microns [$outline xMin]] [ord::dbu_to_microns [$outline xMax]]
+  }
+}
+dict for {left right} $columns {
+  set pair [expr {round((($left + $right) / 2 - $core_left - $m7_offset) / $m7_pitch)}]
+  set base [expr {$core_left + $m7_offset + $pair * $m7_pitch}]
+  for {set step -3} {$step <= 3} {incr step} {
+    set x [expr {$base + $step * $column_pitch}]
+    if {$step == 0 || $x - $m7_width / 2 < $left || $x - $m7_width / 2 + $m7_pair > $right} {
+      continue
+    }
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $column_pitch \
+      -offset [expr {$x - $core_left}] -number_of_straps 1 -starts_with GROUND
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -35,8 +61,9 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $v6_cut_pitch $v6_cu
 
 # QUEUE GRID
 # A stall queue regfile is only 8.4 um wide, so the core's M5 straps crossed it once or twice and
-# its current reached M6 through a few vias far from its centre. Each regfile gets M5 pairs of its
-# own, at 2.16 um, from every M4 supply pin to M6, over the whole height of its pins.
+# its current reached M6 through a few vias far from its centre. Each regfile gets six M5 pairs of
+# its own, from every M4 supply pin to M6, over the whole height of its pins. At 2.16 um apart
+# (three pairs) the 18 vias of a rail onto M6 took about 5 mV with both ports clocked every cycle.
 #
 # The lowest signal pin of a regfile lies beside the end of a supply stripe, so a via from M5 onto
 # it shorts that stripe. In the east column, whose pins face west, the core's pair used to keep M5
@@ -45,7 +72,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $v6_cut_pitch $v6_cu
 define_pdn_grid -name queue_east -voltage_domains CORE -macro -cells fakeregfile_128x64 -orient R0 \
   -halo 0 -starts_with POWER
 add_pdn_stripe -grid queue_east -layer M5 -width $m5_width -spacing $m5_spacing -pitch $queue_m5_pitch \
-  -offset [expr {$m5_width / 2 + 0.068 + $queue_m5_pitch}] -extend_to_boundary
+  -offset [expr {$m5_width / 2 + 0.068 + $queue_pin_clearance}] -number_of_straps $queue_m5_pairs -extend_to_boundary
 add_pdn_connect -grid queue_east -layers {M4 M5}
 add_pdn_connect -grid queue_east -layers {M5 M6}
 
@@ -60,7 +87,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 define_pdn_grid -name queue_west -voltage_domains CORE -macro -cells fakeregfile_128x64 -orient R180 -halo 0
 add_pdn_stripe -grid queue_west -layer M5 -width $m5_width -spacing $m5_spacing -pitch $queue_m5_pitch \
-  -offset $queue_m5_offset -extend_to_boundary
+  -offset $queue_m5_offset -number_of_straps $queue_m5_pairs -extend_to_boundary
 add_pdn_connect -grid queue_west -layers {M4 M5}
 add_pdn_connect -grid queue_west -layers {M5 M6}
 

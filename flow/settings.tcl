@@ -52,8 +52,10 @@ set m5_pitch 5.4
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
-set queue_m5_pitch 2.16             ;# M5 pairs over each stall queue regfile
-set queue_m5_offset 1.9             ;# west column, from the outline, clear of the pins on the east
+set queue_m5_pitch 1.08             ;# M5 pairs over each stall queue regfile
+set queue_m5_pairs 6
+set queue_pin_clearance 2.16        ;# east column, from the pin edge to the first pair
+set queue_m5_offset 0.82            ;# west column, from the outline, so the last pair stays as far from the pins
 set m7_width 0.544                  ;# the widest M7 strap of the kit
 set m7_spacing 0.544
 set m7_pitch 10.8
