@@ -28,8 +28,8 @@ if {$setup < 0.0 || $hold < $eco_hold_margin} {
   set before [logic_cells]
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
   detailed_placement
   global_route -end_incremental
   set changed [expr {[logic_cells] - $before}]

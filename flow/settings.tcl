@@ -80,7 +80,7 @@ set clock_delay_cell BUFx4f_ASAP7_75t_R
 set clock_delay_most 12
 set scan_link_delay_cell BUFx2_ASAP7_75t_R
 set tap_reach 40.0                  ;# um, farthest tree buffer that the test clock mux is moved to
-set hold_margin 2.0                 ;# ps at FF, before the routed timing is known
+set hold_margin 12.0                ;# ps at FF, before the routed timing is known
 
 # ROUTING
 set route_layer_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
@@ -91,4 +91,5 @@ set antenna_margin 10               ;# percent
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ECO
-set eco_hold_margin 0.0             ;# ps at FF, on the extracted wires
+set eco_hold_margin 11.5            ;# ps at FF, on the extracted wires
+set eco_setup_margin 15.0           ;# ps at SS, kept on the paths that hold repair lengthens, for the wires that it reroutes
