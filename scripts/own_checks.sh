@@ -5,7 +5,7 @@ source scripts/steps.sh
 
 # The bench runs here too, since its white-box checks (the stall queue's capture) stay out of the
 # sign-off command's bench. The floorplan is judged on the placed layout, the scan chains, the
-# macro slack and the shift hold on the routed one, with its tree and parasitics. The checks start
+# macro slack, the shift hold and the hold margin on the routed one, with its tree and parasitics. The checks start
 # after the steps named by $1 (placed layout) and $2 (routed layout), where CI builds them.
 own_checks() {
     local placed=${1:+needs $1}
@@ -34,6 +34,11 @@ own_checks() {
 
     start_step shift_si 10 check $routed -- env LAYOUT_DEF=$final_def LAYOUT_SPEF=$final_spef \
         openroad -exit -no_init -no_splash scripts/check_shift_si.tcl
+
+    for mode in func bist shift; do
+        start_step hold_$mode 15 check $routed -- env LAYOUT_DEF=$final_def LAYOUT_SPEF=$final_spef HOLD_MODE=$mode \
+            openroad -exit -no_init -no_splash scripts/check_hold_margin.tcl
+    done
 
     start_step slvt 10 check $routed -- tclsh scripts/check_slvt.tcl build/flow/final.v
 }
