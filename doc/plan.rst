@@ -301,14 +301,25 @@ about 190 mA at 0.7 V and may drop 21 mV (3%). The chip's own grid drop adds to 
   0.544 um straps, the widest that the kit allows on M7, stand every 10.8 um, symmetric about the
   core, so that the macro columns at both edges lie under a whole pair.
 - A stall queue regfile is 8.36 um wide, so the core's M5 pairs cross it at most twice. Each gets a
-  macro grid of its own with M5 pairs every 2.16 um, from every M4 supply pin to M6.
+  macro grid of its own with six M5 pairs 1.08 um apart, from every M4 supply pin to M6.
+- Each stall queue column gets three M7 pairs in place of one, at the closest pitch, over the
+  core's whole height, so each rail has three straps over the column and each strap its own feed
+  points. With one pair, the column's current ran up to 20 um along a single M7 strap to the
+  nearest feed point.
 - The lowest signal pin of a regfile lies next to the end of a supply stripe, where a via from M5
-  would short it. In the east column, whose pins face west, an M5 blockage one strap wide stands
-  along the pin edge, where the core's pair stood before the queue grid cut it, so the router
-  reaches those pins on M4.
+  would short it. In the east column, whose pins face west, the macro grid starts 2.16 um from the
+  pin edge, and an M5 blockage one strap wide stands along that edge, so the router reaches those
+  pins on M4.
+- The drop is signed off at the busiest sustained activity: the workload's miss burst, in which
+  every stall queue regfile writes and reads in about 96% of the cycles (``power.from_ns`` and
+  ``power.to_ns``). On r09's grid that window gave 2.51% on VDD and 3.57% on VSS at the h2f stall
+  queue, against 1.86% and 2.04% over the whole workload. The run records give the figures of the
+  present grid.
 - The sign-off analysis adds the specification's macro figures to the power that the macros' Liberty
-  views give from the workload. The regfile views charge 1.3 pJ for each clock edge, so each port
-  is clocked only when it reads or writes (see Clocks).
+  views give from the workload, which is the more pessimistic of the two readings of the
+  specification's macro power, since the regfile views charge 1.3 pJ for each clock edge. Each
+  regfile port is therefore clocked only when it reads or writes (see Clocks). The run records give
+  the drop under both readings.
 
 Timing budget
 -------------
@@ -337,6 +348,24 @@ carry a 10% derate.
 
 Functional paths into and out of every macro keep at least 30 ps of setup slack. Memory test mode
 meets timing at 1.5 GHz.
+
+Hold margin for integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip times each of the eight copies from the block's timing models in ``func``, and flat from
+the netlist, SPEF and SDC of the mode in ``shift`` and ``bist``. Either way it reads hold at the
+block's ports or inside it a little differently from the block's own timing, so the block keeps a
+hold margin at FF in every mode.
+
+- The models read hold at most 3.2 ps more optimistic than the block's own timing of the same
+  ports at FF (the hand-off timing record in runs/).
+- Flat timing of an ASAP7 top read hold inside a block 4 to 6 ps worse than the block timed alone
+  (the sign-off tool's notes on closing, ASAP7 at 20,000 cells and more). We take 6 ps.
+- 3.2 + 6 = 9.2 ps, rounded up to 10 ps. Every mode must hold at least 10 ps at FF, and the
+  project's own hold margin check (``scripts/check_hold_margin.tcl``) fails the layout otherwise.
+- Repair aims above it: 12 ps on placement and global routes, where detailed routing still takes
+  up to 9 ps away, and 11.5 ps on the extracted wires, since the flow's timing read shift hold up
+  to 1.2 ps above the sign-off timing on r09.
 
 Size
 ----
