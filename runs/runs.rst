@@ -109,6 +109,16 @@ it ran. Each run that decided something has a record beside this table.
      - 0
      - 0
      - 98,730, 16,725
+   * - r10
+     - 3f805ba
+     - GDS, trial (flow figures)
+     - +12.2
+     - 0
+     - +13.1 in every mode
+     - 0
+     - 0
+     - 
+     - 101,768
 
 ``layout.png`` is the flow's ``build/flow/final.png`` of r09, reduced three times by
 ``scripts/shrink_picture.py``. ``signoff.csv`` holds the figures that r09 recorded with

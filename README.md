@@ -8,9 +8,12 @@ Translation Requests. It is one flat level in ASAP7 with 46 SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-The block is signed off: the whole sign-off run r09 on the frozen RTL gave SIGNOFF PASS, and the
+The layout of r09 (commit f8a18d6) is signed off: the whole sign-off run gave SIGNOFF PASS, and the
 project's own checks passed. The RTL is frozen (run r07), and the outline with it: die 248.238 x
-322.650 um, 80,094 um2. The hand-off views come from that layout by `make handoff`.
+322.650 um, 80,094 um2. Since r09 the flow times every mode, repairs hold to a margin kept for
+integration, and the grid over the stall queue columns is denser, so that the drop can be signed
+off at the miss burst. That layout (run r10, a trial) has not had the whole sign-off run yet; the
+table below gives r09's sign-off figures and r10's trial figures where they differ.
 
 ## Targets and results
 
@@ -21,6 +24,7 @@ Run records are in [runs/](runs/runs.rst).
 |---|---|---|---|
 | clock | 666.7 ps (1.5 GHz) | setup slack +19.5 ps at SS in func and bist; shift at 10 ns | r09 |
 | hold | 8 ps uncertainty, SS and FF | +4.8 ps at FF in func and bist, +0.3 ps in shift | r09 |
+| hold margin kept for integration | 10 ps at FF in every mode (plan) | 13.1 ps in every mode by the flow, 10.9 ps in func by the own check | r10 trial |
 | port budgets | 270 ps host, 330 ps fabric, 1.6 ns register port | met (sign-off `sdc`, `slack`, `clocks`) | r09 |
 | port registers | within 30 ps of the mean clock arrival | 14.9 ps west, 17.8 ps east at SS | r09 |
 | hit throughput | 1 header per cycle per direction | 1.0000 both directions, also with the stall queue occupied | r09 bench `workload` |
@@ -43,15 +47,15 @@ RTL, the hand-off views, and the whole sign-off run r09 with the own checks.
 
 Open, or passed with little to spare:
 
-- `signoff/pending` lists two figures of the locked limits that differ from the requirements: the
-  cell count (164,000 against about 82,000), and the macro power, which the sign-off command adds
-  to the power that the macros' Liberty views give. Neither fails.
-- The drop passes on the workload, in which the stall queue is mostly idle. With both ports of
-  every queue regfile clocked each cycle, as in a long burst of misses, a trial on r07's activity
-  gave about 3.7% on VSS, over the limit. With the specification's 1.6 mW for a regfile it stays
-  near 2%.
-- Hold in shift at FF passes by 0.3 ps, on the register read data path between the two clock
-  trees, which the flow's own constraints do not time.
+- The layout of the present commit (r10) needs `make signoff RECORD=1`: the flow's trial gave setup
+  +12.2 ps at SS and hold 13.1 ps at FF in every mode, and an earlier trial of the mode scenes alone
+  gave sign-off slack +30.6 ps setup and +12.6 ps hold. Its drop at the miss burst is not yet
+  measured by the sign-off command. On r09's grid the burst gave 2.51% on VDD and 3.57% on VSS, over
+  the limit, and trials of the new grid on the drop map gave about 2.0% on each rail.
+- The hand-off views' own checks (timing models against the block's own timing, constraints read
+  on the netlist, LEF against the layout, scan and memory test descriptions) are not yet in the
+  repository. A first comparison of the timing models found differences of up to 12.5 ps at some
+  ports, not yet explained.
 - One mutant of the register reset synchronizer (its first flop without reset) only moves the
   release by one `reg_clk` edge, which no port shows; the sign-off command set it aside.
 - The SRAM macros have typical timing views and no layout, so their timing, power and drop are
@@ -67,7 +71,8 @@ It runs the sign-off command on the design, the bench, coverage and the mutants,
 size through detailed routing to GDS, the equivalence check of the final netlist, the early
 sign-off check on the placed design, and the project's own checks (`scripts/own_checks.sh`): the
 bench with its white-box checks, the reset X check, the scan shift simulation, and the checks of
-floorplan, scan chains, macro slack, hold at the scan inputs in shift, and SLVT share.
+floorplan, scan chains, macro slack, hold at the scan inputs in shift, the hold margin in each mode,
+and SLVT share.
 
 | target | what it does |
 |---|---|
