@@ -68,6 +68,18 @@ set directions {h2f f2h}
 set groups {win way_lo way_hi queue}
 set macros {}
 set tested [dict create]
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set units [$block getDbUnitsPerMicron]
+set def_orientations {R0 N R90 W R180 S R270 E MY FN MYR90 FW MX FS MXR90 FE}
+set controller_regions [dict create]
+set controller_boxes [dict create]
+
+proc microns {value} {
+  global units
+  format %.3f [expr {double($value) / $units}]
+}
+
 foreach cell [get_cells -filter "ref_name =~ fake*" *] {
   set name [get_full_name $cell]
   if {![regexp {^u_(h2f|f2h)\.(\S+)\.u_macro$} $name -> direction wrapper]} {
@@ -130,12 +142,38 @@ foreach cell [get_cells -filter "ref_name =~ fake*" *] {
     lappend faults "$name: its controller's done flop reaches the read data bits {$done_bits}, not $word_bit and $controller"
   }
 
+  # PLACEMENT
+  # The location is the lower left corner of the placed macro, as the DEF gives it. A macro whose
+  # centre lies in the top quarter of the die is in the north row, in the bottom quarter in the
+  # south row, and otherwise in the middle band, on its east or west side.
+  set inst [sta::sta_to_db_inst $cell]
+  set box [$inst getBBox]
+  set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set height [expr {[$die yMax] - [$die yMin]}]
+  if {$centre_y >= [$die yMax] - $height / 4.0} {
+    set region north_row
+  } elseif {$centre_y <= [$die yMin] + $height / 4.0} {
+    set region south_row
+  } elseif {[$box xMin] + [$box xMax] >= [$die xMin] + [$die xMax]} {
+    set region middle_band_east
+  } else {
+    set region middle_band_west
+  }
+  dict lappend controller_regions $controller $region
+  dict lappend controller_boxes $controller [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+
   set half [expr {$bit < 32 ? "LO" : "HI"}]
   lappend macros [list $bit $name [get_property $cell ref_name] $direction [lindex $groups $group] $controller \
+    $region [microns [$box xMin]] [microns [$box yMin]] [dict get $def_orientations [$inst getOrient]] \
     MBIST_DONE_$half\[$word_bit\] MBIST_FAIL_$half\[$word_bit\] [get_full_name $fail]]
 }
 if {[llength $macros] != 46} {
   lappend faults "[llength $macros] macros are numbered, not 46"
+}
+dict for {controller regions} $controller_regions {
+  if {[llength [lsort -unique $regions]] != 1} {
+    lappend faults "controller $controller tests macros in the regions {[lsort -unique $regions]}"
+  }
 }
 
 if {[llength $faults] > 0} {
@@ -144,8 +182,10 @@ if {[llength $faults] > 0} {
 }
 
 # DESCRIPTION
-# The registers and the sequence are those of the interface (Lanyard-NTB interface, Global
-# registers and Memory test numbering).
+# The registers, their bits and the sequence are those of the interface (Lanyard-NTB interface,
+# Global registers and Memory test numbering). Each controller has its own register accesses: the
+# write that starts it, the poll of its done bit, and the reads of its macros' done and fail bits
+# with the values of a passing test.
 set file [open $output w]
 puts $file "design $top"
 puts $file "macros [llength $macros]"
@@ -154,27 +194,61 @@ puts $file "clock clk"
 puts $file "mode_port mbist_mode 1"
 puts $file "summary_port mbist_done 1 all controllers done"
 puts $file "summary_port mbist_fail 1 a macro failed"
-puts $file "register MBIST_START 0x0300 WO bit n starts controller n, accepted only while mbist_mode is 1"
-puts $file "register MBIST_STATUS 0x0304 RO bit n is done of controller n, bit n+8 is fail of controller n"
-puts $file "register MBIST_DONE_LO 0x0308 RO done of macros 31 to 0"
-puts $file "register MBIST_DONE_HI 0x030C RO bits 13:0 are done of macros 45 to 32"
-puts $file "register MBIST_FAIL_LO 0x0310 RO fail of macros 31 to 0"
-puts $file "register MBIST_FAIL_HI 0x0314 RO bits 13:0 are fail of macros 45 to 32"
-puts $file "step 1 set rst_n to 0"
-puts $file "step 2 set mbist_mode to 1"
-puts $file "step 3 set rst_n to 1"
-puts $file "step 4 write MBIST_START with 0x000000FF, or with the bits of the controllers to run"
-puts $file "step 5 wait for mbist_done at 1, or read MBIST_STATUS until the done bits of the started controllers are 1"
-puts $file "step 6 read MBIST_FAIL_LO and MBIST_FAIL_HI while mbist_mode is 1: a bit at 1 names a failing macro"
-puts $file "step 7 set rst_n to 0"
-puts $file "step 8 set mbist_mode to 0"
-puts $file "step 9 set rst_n to 1, which scrubs the tables that the test overwrote"
+puts $file "register MBIST_START 0x0300 WO 7:0 start"
+puts $file "register MBIST_STATUS 0x0304 RO 7:0 done 15:8 fail"
+puts $file "register MBIST_DONE_LO 0x0308 RO 31:0 done"
+puts $file "register MBIST_DONE_HI 0x030C RO 13:0 done"
+puts $file "register MBIST_FAIL_LO 0x0310 RO 31:0 fail"
+puts $file "register MBIST_FAIL_HI 0x0314 RO 13:0 fail"
+puts $file "step 1 pin rst_n 0"
+puts $file "step 2 pin mbist_mode 1"
+puts $file "step 3 pin rst_n 1"
+puts $file "step 4 write MBIST_START with the start bits of the controllers to run"
+puts $file "step 5 poll MBIST_STATUS until their done bits are 1, or wait for mbist_done at 1 when all run"
+puts $file "step 6 read MBIST_DONE_LO MBIST_DONE_HI MBIST_FAIL_LO MBIST_FAIL_HI while mbist_mode is 1"
+puts $file "step 7 pin rst_n 0"
+puts $file "step 8 pin mbist_mode 0"
+puts $file "step 9 pin rst_n 1, which scrubs the tables that the test overwrote"
+
+proc word {value} {
+  format 0x%08X $value
+}
+
 foreach index [lsort -integer [dict keys $controllers]] {
   set direction [lindex $directions [expr {$index / 4}]]
   set group [lindex $groups [expr {$index % 4}]]
   set name [dict get $controllers $index name]
   set words [dict get $controllers $index words]
-  puts $file "controller $index $direction $group $name [dict get $tested $index] $words MBIST_START\[$index\] MBIST_STATUS\[$index\] MBIST_STATUS\[[expr {$index + 8}]\]"
+  set boxes [dict get $controller_boxes $index]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  puts $file "controller $index $direction $group $name [dict get $tested $index] $words\
+    [lindex [dict get $controller_regions $index] 0] [microns $x0] [microns $y0] [microns $x1] [microns $y1]\
+    MBIST_START\[$index\] MBIST_STATUS\[$index\] MBIST_STATUS\[[expr {$index + 8}]\]"
+
+  set low 0
+  set high 0
+  foreach macro $macros {
+    if {[lindex $macro 5] == $index} {
+      set bit [lindex $macro 0]
+      if {$bit < 32} {
+        set low [expr {$low | (1 << $bit)}]
+      } else {
+        set high [expr {$high | (1 << ($bit - 32))}]
+      }
+    }
+  }
+  set start [expr {1 << $index}]
+  set fail [expr {1 << ($index + 8)}]
+  puts $file "access $index 1 write MBIST_START 0x0300 [word $start]"
+  puts $file "access $index 2 poll MBIST_STATUS 0x0304 [word $start] [word $start]"
+  puts $file "access $index 3 read MBIST_STATUS 0x0304 [word $fail] [word 0]"
+  puts $file "access $index 4 read MBIST_DONE_LO 0x0308 [word $low] [word $low]"
+  puts $file "access $index 5 read MBIST_DONE_HI 0x030C [word $high] [word $high]"
+  puts $file "access $index 6 read MBIST_FAIL_LO 0x0310 [word $low] [word 0]"
+  puts $file "access $index 7 read MBIST_FAIL_HI 0x0314 [word $high] [word 0]"
 }
 foreach macro [lsort -integer -index 0 $macros] {
   puts $file "macro [join $macro]"
