@@ -108,7 +108,8 @@ set enable_active [expr {1 - [lindex [dict keys $enable_polarity] 0]}]
 
 # DESCRIPTION
 # scan_mode is 1 in every scan test, as the shift constraints hold it: the register port's flops
-# then take clk, and the reset synchronizers are bypassed.
+# then take clk, and the reset synchronizers are bypassed. Each flop gets two inversions: from
+# scan_in to the bit it holds, for loading, and from that bit to scan_out, for unloading.
 set file [open $output w]
 puts $file "design $top"
 puts $file "chains $scan_chain_count"
@@ -122,7 +123,7 @@ foreach entry $chains {
   set position 0
   foreach flop $flops {
     lassign $flop name flop_inverted
-    puts $file "flop $chain [incr position] $name $flop_inverted"
+    puts $file "flop $chain [incr position] $name $flop_inverted [expr {$flop_inverted ^ $inverted}]"
   }
 }
 close $file
