@@ -18,6 +18,7 @@ LAYOUT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 include flow/handoff.mk
+include flow/handoff_checks.mk
 
 .DEFAULT_GOAL := flow
 .PHONY: synth floorplan scan pdn place cts route eco finish gds flow picture early signoff clean FORCE
