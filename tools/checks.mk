@@ -1,7 +1,8 @@
 # PROJECT CHECKS
 # Two short four-state simulations in Poppy: no control output unknown after the resets, on the
-# RTL (xcheck), and a shift through every scan chain of the flow's last netlist (scanshift). Each
-# has a -fault target that runs it on a broken copy and passes only when the check fails there.
+# RTL (xcheck), and a shift through every scan chain of the hand-off netlist as its scan
+# description gives them (scanshift). Each has a -fault target that runs it on a broken copy and
+# passes only when the check fails there.
 SIM_PROGRAM := poppy
 SIM_THREADS := 4
 SIM = $(SIM_PROGRAM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1 -nospecify
@@ -55,50 +56,51 @@ xcheck-fault:
 	@grep -q 'reg_ack is x' $(XCHECK_DIR)/bad/xcheck.log
 
 # SCAN SHIFT
-# The last netlist of the flow: the final one, else the placed one that `make netlist` writes.
-# It is copied first, so that a flow running beside the check can't change it halfway. The kit
-# has models of its RVT cells only; the LVT and SLVT cells have the same logic, so their models
-# are copies under the other names, in the check's own folder.
+# The hand-off netlist and its scan description, which the bench reads for everything it assumes
+# of the chains. Both are copied first, so that a flow or hand-off running beside the check can't
+# change them halfway. The kit has models of its RVT cells only; the LVT and SLVT cells have the
+# same logic, so their models are copies under the other names, in the check's own folder.
 SCANSHIFT_DIR := build/scanshift
-SCANSHIFT_NETLIST = $(firstword $(wildcard $(FLOW_DIR)/final.v $(FLOW_DIR)/5_place.v))
+SCANSHIFT_NETLIST = $(HANDOFF_DIR)/$(TOP).v
+SCANSHIFT_DESCRIPTION = $(HANDOFF_DIR)/$(TOP)_scan.txt
 SCANSHIFT_CELL_GROUPS := SEQ_RVT_TT_220101 INVBUF_RVT_TT_201020 AO_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020
 SCANSHIFT_CELLS = $(foreach group,$(SCANSHIFT_CELL_GROUPS),$(CELL_MODEL_DIR)/asap7sc7p5t_$(group).v \
   $(foreach flavour,L SL,$(SCANSHIFT_DIR)/cells/asap7sc7p5t_$(group)_$(flavour).v))
+SCANSHIFT_FAULTS := scan_swapped scan_inverted
 
 # Writes the file list of the shift for netlist $(1) into $(2).
 define scanshift_files
 	{ printf '%s\n' $(1) $(SIM_MODELS); printf -- '-v %s\n' $(SCANSHIFT_CELLS); \
-	  echo tests/cases/scanshift_tb.sv; } > $(2)
+	  echo +incdir+$(SCANSHIFT_DIR); echo tests/cases/scanshift_tb.sv; } > $(2)
 endef
 
 scanshift:
-	@test -n "$(SCANSHIFT_NETLIST)" || { echo "scanshift: no final.v or 5_place.v in $(FLOW_DIR)"; exit 1; }
+	@test -s "$(SCANSHIFT_NETLIST)" -a -s "$(SCANSHIFT_DESCRIPTION)" \
+	  || { echo "scanshift: no netlist $(SCANSHIFT_NETLIST) or scan description $(SCANSHIFT_DESCRIPTION)"; exit 1; }
 	@rm -rf $(SCANSHIFT_DIR)
 	@mkdir -p $(SCANSHIFT_DIR)/cells
 	cp $(SCANSHIFT_NETLIST) $(SCANSHIFT_DIR)/netlist.v
+	cp $(SCANSHIFT_DESCRIPTION) $(SCANSHIFT_DIR)/scan.txt
 	@for group in $(SCANSHIFT_CELL_GROUPS); do \
 	  for flavour in L SL; do \
 	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(CELL_MODEL_DIR)/asap7sc7p5t_$$group.v \
 	      > $(SCANSHIFT_DIR)/cells/asap7sc7p5t_$${group}_$$flavour.v; \
 	  done; \
 	done
-	@tclsh scripts/scan_chains.tcl $(SCANSHIFT_DIR)/netlist.v $(SCANSHIFT_DIR)/chains.txt > $(SCANSHIFT_DIR)/chains.log; \
-	  status=$$?; grep -v '^chain' $(SCANSHIFT_DIR)/chains.log; exit $$status
+	tclsh scripts/scanshift_flops.tcl $(SCANSHIFT_DIR)/netlist.v $(SCANSHIFT_DIR)/scanshift_flops.svh
 	@$(call scanshift_files,$(SCANSHIFT_DIR)/netlist.v,$(SCANSHIFT_DIR)/files.f)
-	@$(call run_sim,$(SCANSHIFT_DIR)/files.f,scanshift_tb,$(SCANSHIFT_DIR)/scanshift.log,+chains=$(SCANSHIFT_DIR)/chains.txt,0)
+	@$(call run_sim,$(SCANSHIFT_DIR)/files.f,scanshift_tb,$(SCANSHIFT_DIR)/scanshift.log,+description=$(SCANSHIFT_DIR)/scan.txt,0)
 	@grep -q '^SCANSHIFT PASS' $(SCANSHIFT_DIR)/scanshift.log
 
-# One link is cut in a copy of the netlist: the first SI pin goes to a net that nothing drives.
-# The trace must find the chain broken, and the shift, against the chains of the good netlist,
-# must see wrong bits.
+# Each bad input of tests/cases edits a copy of the description: two flops of a chain change
+# places, or one flop's unload inversion is flipped. The shift must fail on each.
 scanshift-fault: scanshift
-	@rm -rf $(SCANSHIFT_DIR)/bad
-	@mkdir -p $(SCANSHIFT_DIR)/bad
-	sed '0,/\.SI([^)]*)/s//.SI(scan_link_cut)/' $(SCANSHIFT_DIR)/netlist.v > $(SCANSHIFT_DIR)/bad/netlist.v
-	! cmp -s $(SCANSHIFT_DIR)/netlist.v $(SCANSHIFT_DIR)/bad/netlist.v
-	@tclsh scripts/scan_chains.tcl $(SCANSHIFT_DIR)/bad/netlist.v $(SCANSHIFT_DIR)/bad/chains.txt > $(SCANSHIFT_DIR)/bad/chains.log; \
-	  status=$$?; grep -v '^chain' $(SCANSHIFT_DIR)/bad/chains.log; test $$status -eq 1
-	@grep -q '^FAIL scan_chains' $(SCANSHIFT_DIR)/bad/chains.log
-	@$(call scanshift_files,$(SCANSHIFT_DIR)/bad/netlist.v,$(SCANSHIFT_DIR)/bad/files.f)
-	@$(call run_sim,$(SCANSHIFT_DIR)/bad/files.f,scanshift_tb,$(SCANSHIFT_DIR)/bad/scanshift.log,+chains=$(SCANSHIFT_DIR)/chains.txt,1)
-	@grep -q 'SCANSHIFT FAIL' $(SCANSHIFT_DIR)/bad/scanshift.log
+	@for fault in $(SCANSHIFT_FAULTS); do \
+	  mkdir -p $(SCANSHIFT_DIR)/$$fault; \
+	  sed -f tests/cases/$$fault.sed $(SCANSHIFT_DIR)/scan.txt > $(SCANSHIFT_DIR)/$$fault/scan.txt; \
+	  ! cmp -s $(SCANSHIFT_DIR)/scan.txt $(SCANSHIFT_DIR)/$$fault/scan.txt || { echo "$$fault: description unchanged"; exit 1; }; \
+	done
+	@$(call run_sim,$(SCANSHIFT_DIR)/files.f,scanshift_tb,$(SCANSHIFT_DIR)/scan_swapped/scanshift.log,+description=$(SCANSHIFT_DIR)/scan_swapped/scan.txt,1)
+	@grep -q 'SCANSHIFT FAIL' $(SCANSHIFT_DIR)/scan_swapped/scanshift.log
+	@$(call run_sim,$(SCANSHIFT_DIR)/files.f,scanshift_tb,$(SCANSHIFT_DIR)/scan_inverted/scanshift.log,+description=$(SCANSHIFT_DIR)/scan_inverted/scan.txt,1)
+	@grep -q 'SCANSHIFT FAIL' $(SCANSHIFT_DIR)/scan_inverted/scanshift.log
