@@ -8,8 +8,11 @@ HANDOFF_SCRIPTS := flow/handoff.tcl flow/settings.tcl
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP), .lef .v .gds .spef \
   $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc) _scan.txt _bist.txt)
 
+HANDOFF_CHECKS := $(HANDOFF_CORNERS:%=$(HANDOFF_LOG_DIR)/check_model_%.passed) \
+  $(HANDOFF_MODES:%=$(HANDOFF_LOG_DIR)/check_sdc_%.passed)
+
 .PHONY: handoff
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 
 # Writes view $(1) into $@, with the further settings $(2). A session that fails leaves no view.
 define run_handoff
@@ -63,3 +66,34 @@ $(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 $(HANDOFF_DIR)/$(TOP).spef: $(FLOW_DIR)/final.odb $(FLOW_DIR)/6_eco.spef
 	@mkdir -p $(@D)
 	cp $(FLOW_DIR)/6_eco.spef $@
+
+# CHECKS
+# The views are timed as a chip would read them, by the open timer, each check in sessions of its
+# own, after every view it reads is written. A check leaves its mark only when it passes.
+HANDOFF_TIMER := sta -no_init -no_splash -exit
+HANDOFF_CHECK_THREADS := 4
+
+# Each timing model against the flat block at its corner, port by port.
+$(HANDOFF_LOG_DIR)/check_model_%.passed: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef \
+  constraints/func.sdc constraints/common.sdc scripts/check_model.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	MODEL_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) MODEL_WORK_DIR=$(HANDOFF_DIR)/check/model_$* MODEL_THREADS=$(HANDOFF_CHECK_THREADS) \
+	  $(HANDOFF_TIMER) scripts/check_model.tcl > $(@D)/check_model_$*.log 2>&1 \
+	  || { grep -v '^note' $(@D)/check_model_$*.log | tail -30; exit 1; }
+	@grep '^\(PASS\|FAIL\) ' $(@D)/check_model_$*.log
+	@touch $@
+
+# Each mode's constraints on the handed-off netlist and parasitics, at both corners.
+$(HANDOFF_LOG_DIR)/check_sdc_%.passed: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef \
+  scripts/check_handoff_sdc.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "SDC_MODE=$* SDC_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_TIMER) scripts/check_handoff_sdc.tcl"; \
+	  SDC_MODE=$* SDC_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(HANDOFF_TIMER) -threads $(HANDOFF_CHECK_THREADS) \
+	    scripts/check_handoff_sdc.tcl > $(@D)/check_sdc_$*_$$corner.log 2>&1 \
+	    || { grep -v 'Warning 1212' $(@D)/check_sdc_$*_$$corner.log | tail -20; exit 1; }; \
+	  grep '^\(PASS\|FAIL\) ' $(@D)/check_sdc_$*_$$corner.log; \
+	done
+	@touch $@
