@@ -52,10 +52,12 @@ Open, or passed with little to spare:
   gave sign-off slack +30.6 ps setup and +12.6 ps hold. Its drop at the miss burst is not yet
   measured by the sign-off command. On r09's grid the burst gave 2.51% on VDD and 3.57% on VSS, over
   the limit, and trials of the new grid on the drop map gave about 2.0% on each rail.
-- The hand-off views' own checks (timing models against the block's own timing, constraints read
-  on the netlist, LEF against the layout, scan and memory test descriptions) are not yet in the
-  repository. A first comparison of the timing models found differences of up to 12.5 ps at some
-  ports, not yet explained.
+- `make handoff` now checks the views against the layout (timing models against the block's own
+  port timing, each mode's constraints on the netlist and SPEF, LEF against DEF and GDS, the scan
+  description through the scan shift simulation, the memory test description against the layout
+  and the register map), so far only on r09's layout. The models agree with the flat block within
+  +3.2 ps optimistic on hold at FF (runs/handoff_timing.rst). The integration notes still lack the
+  pin table, the insertion delays and the power figures, and release 1.0 waits for r10's sign-off.
 - One mutant of the register reset synchronizer (its first flop without reset) only moves the
   release by one `reg_clk` edge, which no port shows; the sign-off command set it aside.
 - The SRAM macros have typical timing views and no layout, so their timing, power and drop are
