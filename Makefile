@@ -39,10 +39,12 @@ flow: finish picture
 # STAGE KEYS
 # A stage runs again when the content of an input changes, never for a date alone: its key holds
 # the program versions and the hashes of its inputs, and is rewritten only when these differ.
+# Several makes may check the same key at once (the checks of CI run side by side), so each writes
+# its own temporary file and renames it in one step.
 define write_key
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@tmp=$@.new.$$$$; { echo "$(TOOL_VERSIONS)"; sha256sum $(filter-out FORCE,$^); } > $$tmp \
+	  && if cmp -s $$tmp $@; then rm -f $$tmp; else mv -f $$tmp $@; fi
 endef
 
 # Each stage starts clean, keeps its log, and records its run time and peak memory, also in the run
