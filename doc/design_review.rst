@@ -137,10 +137,11 @@ it. Bench tests are runs of the testbench (``+test=NAME``) and the case label in
        every cycle, as in a burst of misses, each regfile takes 8.1 mW again, and with legal M7
        straps the drop at the queue reaches about 3.7% on VSS.
      - moderate
-     - None in the layout. The specification's figure for a regfile is 1.6 mW, and with it the
-       drop stays near 2%. The higher figure comes from the regfile view's clock pin energy.
-     - sign-off ``ir`` on the workload; the queue case is an estimate in runs/, listed as open
-       in the README
+     - The grid over the stall queues: three M7 pairs over each queue column in place of one,
+       and six M5 pairs 1.08 um wide over each queue regfile (plan, Floorplan, Power). The drop is
+       signed off over the busiest window (the miss burst); the figures are in the README.
+     - sign-off ``ir`` over the miss burst of bench ``workload``, in which every regfile writes
+       and reads in about 96% of the cycles (``make bench`` fails below 90%)
    * - R3-3
      - The queue grid's single VDD strap at the east column's pin edge is never drawn, so the
        plan and the script describe a strap that does not exist.

@@ -122,19 +122,30 @@ those of ``lanyard_ntb.v`` without the Verilog escape.
    * - ``clock``
      - shift clock port (``clk``; ``scan_mode`` takes the register port's flops onto it)
    * - ``scan_enable``, ``scan_mode``
-     - port, active value
+     - port, value while the chains shift
    * - ``chain``
      - index, scan-in port, scan-out port, length, 1 if ``scan_out`` gives the complement of the
        bit shifted in
    * - ``flop``
      - chain, position (1 next to ``scan_in``), instance, 1 if the flop holds the complement of
-       the bit at ``scan_in``
+       the bit at ``scan_in`` (load), 1 if ``scan_out`` gives the complement of the bit that the
+       flop holds (unload)
 
 The scan flops have only a QN output, so each flop passes its bit on inverted, and an inverter on
 a link inverts it again. After a chain of length L has shifted L bits, position L holds the first
 bit. The description is traced from the layout, and its writing stops on a chain that is broken or
 does not end at its own ``scan_out``, on a scan flop that is on no chain, and on a ``scan_en`` that
 does not reach every scan flop's SE pin with one polarity.
+
+The scan shift simulation (``make scanshift``) takes everything it assumes from this file and the
+hand-off netlist: the values of ``scan_mode`` and ``scan_en``, and each chain's ports, length, flop
+order and inversions. Every scan flop of the netlist must be listed once. It shifts twelve windows
+of the longest chain's length into all chains. Window w loads bit w of each flop's position number
+into the flop, through the described load inversion, and the last window loads 0, so that any two
+flops of a chain hold different bits in some window. After each window every flop is read by its
+instance name and must hold its loaded bit. During the next window ``scan_out`` must give those bits
+in the described order with the described unload inversions, and also the bit applied one chain
+length earlier with the chain's inversion.
 
 The memory test description has the same form.
 
@@ -148,18 +159,60 @@ The memory test description has the same form.
    * - ``mode_port``, ``summary_port``
      - port, active value, and for a summary its meaning
    * - ``register``
-     - name, address, access, meaning
+     - name, address, access, then the bits and name of each field
    * - ``step``
-     - number, action of the test sequence
+     - number, action of the test sequence (``pin``, ``write``, ``poll`` or ``read``)
    * - ``controller``
-     - index, direction, group, instance prefix, number of macros, words, its bit of
-       ``MBIST_START``, its done and fail bits of ``MBIST_STATUS``
+     - index, direction, group, instance prefix, number of macros, words, floorplan region, extent
+       of its macros (x0 y0 x1 y1 in um), its bit of ``MBIST_START``, its done and fail bits of
+       ``MBIST_STATUS``
+   * - ``access``
+     - controller, number, ``write``, register, address and data; or ``poll``, register, address,
+       mask and the value awaited; or ``read``, register, address, the mask of the controller's
+       bits and their value after a passing test
    * - ``macro``
-     - bit, instance, master, direction, group, controller, its bits of the done and fail registers,
-       its fail flop
+     - bit, instance, master, direction, group, controller, floorplan region, x and y of the lower
+       left corner of the placed macro in um, orientation as the DEF gives it, its bits of the done
+       and fail registers, its fail flop
 
 March C- takes 10 ``clk`` cycles a word, and a few more to start and finish. Bit numbers are those
 of the interface specification (Lanyard-NTB interface, Memory test numbering), and each is checked
 in the netlist: the start bit must reach its controller, the controller must drive the registers at
 the pins of its macros and of no others, and each macro's fail flop and its controller's done flop
 must reach the macro's bit of the read data. The writing stops on any miss.
+
+A macro whose centre lies in the top quarter of the die is in the north row (``north_row``), in the
+bottom quarter in the south row (``south_row``), and otherwise in the middle band, on the side of the
+die's centre where it stands (``middle_band_east``, ``middle_band_west``). All macros of a controller
+lie in one region, and the writing stops otherwise. Each controller's accesses start it alone, poll
+its done bit and read its macros' done and fail bits. Controllers run together when their start bits
+are written in one word, and their masks then add.
+
+Checks of the views
+-------------------
+
+``make handoff`` checks the abstract and the two test descriptions after writing them, and fails
+when a check fails. The logs are in ``build/handoff/logs/``, and the scan shift's in
+``build/scanshift/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - compares
+   * - ``scripts/check_lef.py``
+     - the abstract against the final DEF and the GDS: size and origin, pin names, directions and
+       uses, every pin rectangle and its layer (also the GDS pin shapes and labels, and drawn metal
+       under each connected pin), the side of each pin, and that pins lie on M1 to M7. Every metal
+       layer that the GDS, the DEF's wiring or a placed macro's view uses must be obstructed over all
+       its shapes, and no other. Nothing in the abstract, the DEF or the GDS may use V7, M8, V8, M9 or
+       V9.
+   * - ``make scanshift``
+     - the scan description against the hand-off netlist in simulation, as above
+   * - ``scripts/check_bist.tcl``
+     - the memory test description against the 46 macros of the final DEF (instance, master,
+       place, orientation, region, and each controller's region and extent), against the register
+       table and the memory test numbering of the interface specification (addresses, access, field
+       bits, each macro's bit and controller, each controller's accesses and the test sequence), and
+       against the bench's memory test run, whose register accesses and expected values must follow
+       from the description's accesses in the description's order of steps

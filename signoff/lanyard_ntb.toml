@@ -161,6 +161,68 @@ command = "LAYOUT_DEF=build/flow/final.def LAYOUT_SPEF=build/flow/6_eco.spef HOL
 says = "FAIL hold_margin"
 needs = ["build/flow/final.def", "build/flow/6_eco.spef"]
 
+# The drop is signed off at the workload's miss burst: a burst without misses leaves the stall
+# queues idle, and the bench's queue activity check fails it.
+[[fault]]
+patch = "tests/faults/burst_without_misses.patch"
+fails = "bench"
+
+[[fault]]
+name = "lef_moved_pin"
+build = "sed -i -f tests/cases/lef_moved_pin.sed build/handoff/lanyard_ntb.lef"
+command = "python3 scripts/check_lef.py build/handoff/lanyard_ntb.lef build/flow/final.def build/handoff/lanyard_ntb.gds"
+says = "FAIL pin_shapes"
+needs = ["build/flow/final.def", "build/handoff/lanyard_ntb.gds"]
+
+[[fault]]
+name = "lef_m8_shape"
+build = "sed -i -f tests/cases/lef_m8_shape.sed build/handoff/lanyard_ntb.lef"
+command = "python3 scripts/check_lef.py build/handoff/lanyard_ntb.lef build/flow/final.def build/handoff/lanyard_ntb.gds"
+says = "FAIL chip_layers"
+needs = ["build/flow/final.def", "build/handoff/lanyard_ntb.gds"]
+
+[[fault]]
+name = "scan_swapped_flops"
+build = "sed -i -f tests/cases/scan_swapped.sed build/handoff/lanyard_ntb_scan.txt"
+command = "make -o build/handoff/lanyard_ntb.v -o build/handoff/lanyard_ntb_scan.txt scanshift"
+says = "SCANSHIFT FAIL"
+needs = ["build/handoff/lanyard_ntb.v", "build/handoff/lanyard_ntb_scan.txt"]
+
+[[fault]]
+name = "scan_inverted_flop"
+build = "sed -i -f tests/cases/scan_inverted.sed build/handoff/lanyard_ntb_scan.txt"
+command = "make -o build/handoff/lanyard_ntb.v -o build/handoff/lanyard_ntb_scan.txt scanshift"
+says = "SCANSHIFT FAIL"
+needs = ["build/handoff/lanyard_ntb.v", "build/handoff/lanyard_ntb_scan.txt"]
+
+[[fault]]
+name = "bist_moved_macro"
+build = "sed -i -f tests/cases/bist_moved_macro.sed build/handoff/lanyard_ntb_bist.txt"
+command = "tclsh scripts/check_bist.tcl build/handoff/lanyard_ntb_bist.txt build/flow/final.def"
+says = "FAIL placement"
+needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "bist_wrong_word"
+build = "sed -i -f tests/cases/bist_wrong_word.sed build/handoff/lanyard_ntb_bist.txt"
+command = "tclsh scripts/check_bist.tcl build/handoff/lanyard_ntb_bist.txt build/flow/final.def"
+says = "FAIL bench_sequence"
+needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "handoff_model_shifted_arc"
+build = "tclsh tests/cases/model_shifted_arc.tcl build/handoff/lanyard_ntb_FF.lib"
+command = "MODEL_CORNER=FF sta -no_init -no_splash -exit scripts/check_model.tcl"
+says = "FAIL model_hold"
+needs = ["build/handoff/lanyard_ntb.v", "build/handoff/lanyard_ntb.spef", "build/handoff/lanyard_ntb_FF.lib"]
+
+[[fault]]
+name = "handoff_sdc_old_names"
+build = "cp tests/cases/handoff_sdc_bad.sdc build/handoff/lanyard_ntb_func.sdc"
+command = "SDC_MODE=func sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl"
+says = "FAIL sdc_objects"
+needs = ["build/handoff/lanyard_ntb.v", "build/handoff/lanyard_ntb.spef"]
+
 # POWER
 # The chip grid feeds the block where its M8 straps cross the block's M7 straps. M8 straps of each
 # rail are 40 um apart, VSS 20 um above VDD, as the integration notes state. The feed points are
