@@ -162,10 +162,12 @@ says = "FAIL hold_margin"
 needs = ["build/flow/final.def", "build/flow/6_eco.spef"]
 
 # The drop is signed off at the workload's miss burst: a burst without misses leaves the stall
-# queues idle, and the bench's queue activity check fails it.
+# queues idle, and the queue activity check, which only make bench binds into the design, fails it.
 [[fault]]
+name = "burst_without_misses"
 patch = "tests/faults/burst_without_misses.patch"
-fails = "bench"
+command = "make bench"
+says = "below 0.90"
 
 [[fault]]
 name = "lef_moved_pin"
