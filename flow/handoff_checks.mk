@@ -2,8 +2,8 @@
 # The abstract and the test descriptions are checked once they are written, against the final
 # layout, the interface specification and the bench, and make handoff fails when one fails. The
 # scan description is checked by the scan shift simulation, which reads it.
-.PHONY: handoff-lef-check handoff-bist-check
-handoff: handoff-lef-check handoff-bist-check scanshift
+.PHONY: handoff-lef-check handoff-bist-check handoff-pin-map-check pin-map
+handoff: handoff-lef-check handoff-bist-check handoff-pin-map-check scanshift
 
 scanshift: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_scan.txt
 
@@ -22,3 +22,16 @@ handoff-lef-check: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds $(FLOW_DI
 handoff-bist-check: $(HANDOFF_DIR)/$(TOP)_bist.txt $(FLOW_DIR)/final.odb scripts/check_bist.tcl
 	$(call run_handoff_check,tclsh scripts/check_bist.tcl $(HANDOFF_DIR)/$(TOP)_bist.txt $(FLOW_DIR)/final.def,\
 	  $(HANDOFF_LOG_DIR)/check_bist.log)
+
+# PIN MAP
+# The integration notes include the pin map, a generated file; make pin-map writes it again from
+# the final layout, and make handoff fails while the committed map differs from the layout's.
+$(HANDOFF_DIR)/pin_map.rst: $(FLOW_DIR)/final.odb scripts/pin_map.py
+	python3 scripts/pin_map.py $(FLOW_DIR)/final.def $@
+
+pin-map: $(HANDOFF_DIR)/pin_map.rst
+	cp $< doc/pin_map.rst
+
+handoff-pin-map-check: $(HANDOFF_DIR)/pin_map.rst
+	@if cmp -s $< doc/pin_map.rst; then echo "PASS pin_map: doc/pin_map.rst is the final layout's"; \
+	else diff $< doc/pin_map.rst | head -10; echo "FAIL pin_map: doc/pin_map.rst differs from the final layout's, run make pin-map"; exit 1; fi

@@ -225,6 +225,13 @@ command = "SDC_MODE=func sta -no_init -no_splash -exit scripts/check_handoff_sdc
 says = "FAIL sdc_objects"
 needs = ["build/handoff/lanyard_ntb.v", "build/handoff/lanyard_ntb.spef"]
 
+[[fault]]
+name = "pin_map_stale"
+build = "sed -i 's/^Signal pins by side: west 584/Signal pins by side: west 583/' doc/pin_map.rst"
+command = "make -o build/flow/final.odb -o build/handoff/pin_map.rst handoff-pin-map-check"
+says = "FAIL pin_map"
+needs = ["build/handoff/pin_map.rst"]
+
 # POWER
 # The chip grid feeds the block where its M8 straps cross the block's M7 straps. M8 straps of each
 # rail are 40 um apart, VSS 20 um above VDD, as the integration notes state. The feed points are
