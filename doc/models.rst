@@ -1,7 +1,7 @@
 Lanyard-NTB protocol models
 ===========================
 
-We check the translation protocol of one direction with two Murphi models before its RTL is
+The translation protocol of one direction is checked with two Murphi models before its RTL is
 written. The first is a model of the ATS messages between the block and the domain that owns its
 translations, with every event atomic. The second is a model of the pipeline from C1 to the egress
 register, cycle by cycle, with the PTT, the stall queue, the cache slots and the invalidation
@@ -174,7 +174,7 @@ takes about five and a half minutes with the C compilation, and ``make model-fau
      - 38,812,493
      - 166 to 187 s
 
-Sizes that we tried and cut:
+Sizes that were tried and cut:
 
 - The message model with three core resets and four epoch values did not finish in 30 minutes and
   took 23 GB. With one reset and two epoch values, and the owner taking messages as they are sent
@@ -420,11 +420,11 @@ model-faults``:
   clear removes it. The drop only matters when slots leave receive order (fault 8).
 - Pipeline 13 and messages 8, the Invalidation Completion not waiting for marked entries without a
   result (no error in either model). The discard already keeps the old completion from being used.
-  We keep the wait, since it also means that no completion sent before the invalidation is still
+  The wait stays, since it also means that no completion sent before the invalidation is still
   on its way to the block when the Invalidation Completion leaves.
 - Two more variants of fault 6 pass: the stale mark made at the clear with slots in strict order,
   and a fill passing the waiting clear with the mark made at receive. Each of the two parts of the
-  DR-02 fix is enough alone. We keep both, and the drop at C1, since each covers a slip in the
+  DR-02 fix is enough alone. Both stay, and the drop at C1, since each covers a slip in the
   other.
 
 Changes to the specification

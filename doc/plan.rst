@@ -360,7 +360,7 @@ hold margin at FF in every mode.
 - The models read hold at most 3.2 ps more optimistic than the block's own timing of the same
   ports at FF (the hand-off timing record in runs/).
 - Flat timing of an ASAP7 top read hold inside a block 4 to 6 ps worse than the block timed alone
-  (the sign-off tool's notes on closing, ASAP7 at 20,000 cells and more). We take 6 ps.
+  (the sign-off tool's notes on closing, ASAP7 at 20,000 cells and more). The plan takes 6 ps.
 - 3.2 + 6 = 9.2 ps, rounded up to 10 ps. Every mode must hold at least 10 ps at FF, and the
   project's own hold margin check (``scripts/check_hold_margin.tcl``) fails the layout otherwise.
 - Repair aims above it: 12 ps on placement and global routes, where detailed routing still takes

@@ -2,8 +2,8 @@ r01: first synthesis and the PTT size
 =====================================
 
 The first full synthesis of the RTL (commit 9f846f0) at 64 PTT entries, slow corner, with the
-registers kept, gave 133,910 cells, 63% more than the 82,000 planned. We then synthesized the same
-RTL at three sizes to set ``PTT_ENTRIES``.
+registers kept, gave 133,910 cells, 63% more than the 82,000 planned. The same RTL was then synthesized
+at three sizes to set ``PTT_ENTRIES``.
 
 .. list-table::
    :header-rows: 1
