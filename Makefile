@@ -21,7 +21,7 @@ include flow/handoff.mk
 include flow/handoff_checks.mk
 
 .DEFAULT_GOAL := flow
-.PHONY: synth floorplan scan pdn place cts route eco finish gds flow picture early signoff clean FORCE
+.PHONY: synth floorplan scan pdn place cts route eco finish gds flow picture early signoff spec-reading clean FORCE
 
 synth: $(SYNTH_DIR)/$(TOP).v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -158,6 +158,15 @@ signoff:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) || status=1; \
 	bash scripts/own_checks.sh || status=1; \
 	exit $$status
+
+# The drop under the specification-only reading of macro power: the sign-off power and drop checks
+# again, in a folder of their own, with macro views that give no power of their own, so that each
+# macro counts only its specification figure. The signed-off drop is the other, higher reading.
+SPEC_VIEWS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.lib fakeram_256x128.lib fakeregfile_128x64.lib)
+
+spec-reading:
+	python3 scripts/spec_power_views.py build/spec_views $(SPEC_VIEWS)
+	signoff run signoff/$(TOP).toml -D macro_views=build/spec_views --only power,ir -j 4 --out build/spec_reading
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

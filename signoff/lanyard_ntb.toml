@@ -6,6 +6,11 @@ synth = "build/synth/lanyard_ntb.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# The macros' Liberty views are the kit's. make spec-reading points macro_views at copies without
+# their power, for the specification-only reading of macro power in a power and drop run of its own.
+[vars]
+macro_views = "$FLOW_HOME/platforms/asap7/lib/NLDM"
+
 # MODES
 [[mode]]
 name = "func"
@@ -37,14 +42,17 @@ output_ns = [0.0, 3.0]
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
+lib = "$macro_views/fakeram_256x64.lib"
 
 [[macro]]
 name = "fakeram_256x128"
+lib = "$macro_views/fakeram_256x128.lib"
 
 # The kit's model of the register file has the pins of a single-port memory, so the project's own
 # model with the LEF's two ports stands in for it.
 [[macro]]
 name = "fakeregfile_128x64"
+lib = "$macro_views/fakeregfile_128x64.lib"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 # REGISTER PORT CROSSINGS
