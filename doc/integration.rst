@@ -16,18 +16,29 @@ Placement and pins
 - A copy may be mirrored about its vertical axis (host side east) only if the chip also mirrors which
   port it connects: the timing views are the same.
 
+Pin map
+~~~~~~~
+
+The table gives each port's side, layers, pin count and the span of its pins' centres along the
+edge, from the die's lower left corner: y on the west and east edges, x on the south edge. The
+abstract holds every pin's exact rectangle. Each pin's place is checked against the final layout by
+the abstract's check (see Checks of the views), and ``make handoff`` fails while this table differs
+from the final layout's.
+
+.. include:: pin_map.rst
+
 Power
 -----
 
 - The block's supply pins are its M7 straps, ``VDD`` and ``VSS``, 0.544 um wide, a pair every
   10.8 um. The chip's M8 straps cross them. The block's drop is analysed with a feed point at every
   crossing of an M8 strap of the chip grid, with M8 straps of each rail every 40 um over the block:
-  ``VDD`` at y = 20 + 40k um and ``VSS`` at y = 40 + 40k um in the block's coordinates (184 points a
-  rail). The chip grid must put its M8 straps there. Elsewhere, or coarser, the drop inside the block
-  rises.
+  ``VDD`` at y = 20 + 40k um and ``VSS`` at y = 40 + 40k um in the block's coordinates (216 points a
+  rail, 8 M8 straps of each rail over the block's 27 M7 straps of that rail). The chip grid must
+  put its M8 straps there. Elsewhere, or coarser, the drop inside the block rises.
 - Static IR drop adds across the levels. Of the 3% of the supply allowed for each rail, the block
   keeps 2.5% for its own drop from the M8 crossings, and the chip grid's drop down to the M8 straps
-  must fit in the remaining 0.5%. The block's measured figure is in the run records.
+  must fit in the remaining 0.5%. The block's measured figures are below (Power and drop).
 - Macro power in the specification is 1.8 mW per 256x64, 3.0 mW per 256x128 and 1.6 mW per 128x64
   macro. The sign-off analysis adds these figures to the power that the macros' Liberty views give
   for the workload, mostly their clock pin energy, so its macro power and drop are above what the
@@ -53,21 +64,168 @@ Clocks and resets
 - After a core reset, software reprograms ``SHIFT`` and the window table: the reset scrubs every
   window valid bit.
 
-Test
-----
+Insertion delay and the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``scan_mode`` and ``mbist_mode`` are straps. Change them only while ``rst_n`` is 0.
-- Scan: 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, shifted at 10 ns on ``clk`` with
-  ``scan_en`` at 1. The scan description lists the chains, their lengths and inversions.
-- Memory test: the sequence is in the interface specification. Results are read through the
-  register port while ``mbist_mode`` is still 1, and the core reset that ends the test scrubs the
-  tables.
+The chip's tree must clock the flops at the far end of each port at the block's port registers'
+arrival, since the port budgets count from there. The figures are from the hand-off timing check
+on the layout of r11 (the run records in runs/), all without derates and behind the constraints'
+driving cell of ``clk`` (``BUFx4``): the models' insertion delay as the models give it, and the arrivals at the block's
+registers in its own timing. The model's insertion agrees with the block's own within 5.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, figure
+     - SS (ps)
+     - FF (ps)
+   * - ``clk`` insertion in the model, earliest to latest
+     - 231.0 to 486.1
+     - 156.1 to 265.9
+   * - ``clk`` at the host port registers (654), mean
+     - 457.1
+     - 245.9
+   * - ``clk`` at the fabric port registers (654), mean
+     - 457.2
+     - 244.3
+   * - ``clk`` at all 25,937 registers, earliest to latest (mean)
+     - 405.6 to 505.0 (455.4)
+     - 218.0 to 275.0 (244.8)
+   * - ``clk`` at the 46 macros, earliest to latest (mean)
+     - 214.8 to 286.8 (243.8)
+     - 144.8 to 182.7 (161.8)
+   * - ``reg_clk`` insertion in the model, earliest to latest
+     - 131.7 to 144.3
+     - 70.8 to 77.7
+   * - ``reg_clk`` at the 84 register port registers, mean
+     - 136.7
+     - 73.0
+
+The chip balances to the port registers' mean arrival, not to the spread of the core's registers.
+The models carry the insertion delay of ``clk`` as the latency of the clock pin, so a tree built
+against the models sees it.
+
+Hold margin kept for integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every mode holds at least 10 ps at FF in the block's own timing (the plan, Hold margin for
+integration): the models read hold at most a few ps more optimistic than the block itself, and flat
+timing at the top reads hold inside a block up to 6 ps worse than alone. On r11 the worst hold at
+FF was 10.9 ps in ``func``, 10.9 ps in ``bist`` and 13.2 ps in ``shift`` in the project's hold
+margin check, and 13.0 ps in every mode in the sign-off timing, and the models' hold arcs were at
+most 3.4 ps optimistic at FF and 4.5 ps at SS (the hand-off timing check). The chip may
+use up to 10 ps of that hold for its own effects at the ports and inside the block.
+
+The models hold the block's arcs without derates. The chip applies its own cell and net derates to
+them (5% early and late, as the block's constraints do); without derates, the models' output arcs
+read up to about 35 ps optimistic at SS on r09 (the hand-off timing record in runs/).
+
+Which view serves which mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - the chip times the block from
+   * - ``func``
+     - the timing models ``lanyard_ntb_SS.lib`` and ``lanyard_ntb_FF.lib`` (straps and ``scan_en`` at
+       0); the chip's constraints carry the four-period bound on ``mbist_done`` and ``mbist_fail``
+       and the bounds on the resets, which a model can't hold
+   * - ``shift``
+     - flat: ``lanyard_ntb.v``, ``lanyard_ntb.spef`` and ``lanyard_ntb_shift.sdc``
+   * - ``bist``
+     - flat: ``lanyard_ntb.v``, ``lanyard_ntb.spef`` and ``lanyard_ntb_bist.sdc``
+
+The handed-off constraints of each mode read clean on the handed-off netlist and SPEF at SS and FF
+(see Checks of the views).
+
+Sequences
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - sequence
+     - steps
+   * - functional start
+     - ``scan_mode``, ``scan_en`` and ``mbist_mode`` at 0; ``rst_n`` low for at least 8 ``clk``
+       cycles and ``reg_rst_n`` low for at least 8 ``reg_clk`` cycles, released in any order; the
+       scrub then takes 256 ``clk`` cycles, during which every header and ATS port is not ready and a
+       register access waits; ``STATUS[0]`` reads 1 once it ends; then program ``SHIFT`` and the
+       window table
+   * - change of a strap
+     - only while ``rst_n`` is 0: ``rst_n`` low, change ``scan_mode`` or ``mbist_mode``, hold
+       ``rst_n`` low for at least 8 ``clk`` cycles in all, release
+   * - memory test
+     - ``rst_n`` low, ``mbist_mode`` 1, ``rst_n`` high; write ``MBIST_START`` with the controllers'
+       bits (0xFF starts all eight together); wait for ``mbist_done`` or poll ``MBIST_STATUS`` until
+       every done bit is 1; read ``MBIST_DONE_LO``, ``MBIST_DONE_HI``, ``MBIST_FAIL_LO`` and
+       ``MBIST_FAIL_HI`` while ``mbist_mode`` is still 1; then ``rst_n`` low, ``mbist_mode`` 0,
+       ``rst_n`` high, whose scrub clears the test's patterns. March C- takes 10 ``clk`` cycles a
+       word; a whole run of all eight controllers took 2,577 ``clk`` cycles from the start
+       write in the bench's memory test run. The memory test description lists every controller's
+       accesses, and each status bit's macro, place and fail flop
+   * - scan
+     - ``rst_n`` low, ``scan_mode`` 1; then shift with ``scan_en`` 1 and capture with ``scan_en``
+       0, every functional pin and both resets held steady while the chains shift. ``scan_mode``
+       clocks the register port from ``clk`` and bypasses the reset synchronizers
+   * - scan tester timing
+     - ``clk`` period 10 ns in shift; ``scan_in`` and ``scan_en`` change up to 3 ns after the
+       tester's clock edge, and ``scan_out`` is strobed 3 ns before the next one, counted from the
+       mean clock arrival at the block's registers (``lanyard_ntb_shift.sdc``)
+   * - scan chains
+     - 16 chains, ``scan_in[n]`` to ``scan_out[n]``: chains 3, 6, 9, 12 and 15 of 1,627 flops and
+       the other eleven of 1,626 (26,021 in all). The scan flops have only QN, so bits alternate
+       in polarity along a chain, and the scan description gives each flop's load and unload
+       inversion
+
+Power and drop
+--------------
+
+Figures of r11 at TT, 0.7 V, from the sign-off power and static drop analysis of the bench's
+workload run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - power (mW)
+     - worst drop VDD
+     - worst drop VSS
+   * - miss burst, 7,063.9 to 9,731.9 ns of the run (signed off)
+     - 363.2
+     - 1.82% (12.7 mV)
+     - 2.04% (14.3 mV)
+
+The busiest window is the workload's miss burst, in which every stall queue regfile writes and
+reads in about 96% of the cycles; the drop is signed off there, and the block's share of each rail
+is 2.5%. Under the specification's macro figures alone, without the Liberty views' clock pin
+energy on top (``make spec-reading``), the burst gives 149.3 mW and a drop of 1.30% on VDD and
+1.31% on VSS. The whole workload's average power is not part of the sign-off run, which reads the
+burst window only; r09's sign-off, on the workload before its burst phase was added, gave
+322 mW.
+
+What rests on estimates
+-----------------------
+
+- The SRAM macros have only typical timing views. The block times them at SS and FF with the
+  typical view under wider derates (10% on their delays and checks), and the models and the
+  sign-off slack carry that estimate.
+- The SRAM macros are black boxes in DRC and LVS: the kit has no layout for them, so the GDS holds
+  empty cells at their places and only their abstracts' pins and obstructions are checked.
+- The sign-off DRC reads 165 of the die's 825 windows, as the command samples them, not the whole
+  die; which of them cross the stall queue regfiles' M5 macro grids was not established.
+- Macro power is the specification's figure plus the views' clock pin energy, the more
+  pessimistic reading; the drop under the specification's figures alone is given above.
+- The drop assumes the chip's M8 straps at the feed points above; it says nothing of the chip grid's
+  own drop down to M8, which must fit the remaining 0.5%.
 
 Hand-off views
 --------------
 
-We write every view from the final layout with ``make handoff``, into ``build/handoff/``. The flow
-is run first if it is out of date, as ``make finish`` would. Each view is written in a session of
+``make handoff`` writes every view from the final layout into ``build/handoff/``. The flow is run
+first if it is out of date, as ``make finish`` would. Each view is written in a session of
 its own and again only when the layout or its script changes.
 
 .. list-table::

@@ -119,7 +119,17 @@ it ran. Each run that decided something has a record beside this table.
      - 0
      - 
      - 101,768
+   * - r11
+     - 6d4eeb9
+     - whole sign-off, SIGNOFF PASS
+     - +12.9
+     - 0
+     - +13.0 in every mode
+     - 0
+     - 0
+     - 0
+     - 101,768, 16,842
 
-``layout.png`` is the flow's ``build/flow/final.png`` of r09, reduced three times by
-``scripts/shrink_picture.py``. ``signoff.csv`` holds the figures that r09 recorded with
+``layout.png`` is the flow's ``build/flow/final.png`` of r11, reduced three times by
+``scripts/shrink_picture.py``. ``signoff.csv`` holds the figures that r11 recorded with
 ``--record``, against which the sign-off command's ``record`` check compares later runs.
