@@ -129,6 +129,16 @@ it ran. Each run that decided something has a record beside this table.
      - 0
      - 0
      - 101,768, 16,842
+   * - r12
+     - 89f6f95 (v1.0)
+     - release: whole sign-off and ``--release``, SIGNOFF PASS
+     - +12.9
+     - 0
+     - +13.0 in every mode
+     - 0
+     - 0
+     - 0
+     - 101,768, 16,842
 
 ``layout.png`` is the flow's ``build/flow/final.png`` of r11, reduced three times by
 ``scripts/shrink_picture.py``. ``signoff.csv`` holds the figures that r11 recorded with

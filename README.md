@@ -10,12 +10,13 @@ Translation Requests. It is one flat level in ASAP7 with 46 SRAM macros.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its layout is signed off: the whole run r11 (`make signoff
-RECORD=1` from a fresh clone, commit 6d4eeb9, the same layout as this commit's flow gives) gave
-SIGNOFF PASS, every own check passed, and every hand-off view passed its check against the layout.
+Release 1.0 is commit 89f6f95 (tag `v1.0`). Its layout is signed off: the release run r12, from a
+fresh clone of that commit, gave SIGNOFF PASS in `make signoff RECORD=1` with every own check
+passing and every hand-off view passing its check against the layout, and then passed `signoff
+run --release` with nothing open ([runs/r12_release.rst](runs/r12_release.rst)).
 The RTL is frozen (run r07), and the outline with it: die 248.238 x 322.650 um, 80,094 um2. The
-figures below are all from r11; the release run itself, at the tag, is recorded in runs/ once it
-has run.
+figures below are from r11 (commit 6d4eeb9, the same layout); r12 gave the same layout and
+recorded the same figures.
 
 The hand-off, written by `make handoff` from the final layout into `build/handoff/`: GDS, abstract
 LEF, SS and FF timing models (func), netlist, SPEF, the constraints of func, shift and bist, and the
@@ -52,13 +53,11 @@ Closed: the RTL at `PTT_ENTRIES` = 26 and its freeze, the testbench (ten runs, a
 30 mutants caught, 98.8% of lines and 98.4% of branches covered), both protocol models, the flow
 from synthesis to GDS at full size with every mode timed and repaired at SS and FF and no router
 marker, equivalence of the final netlist with the RTL, the hand-off views with their checks, the
-integration notes, and the whole sign-off run r11 with the own checks. The list of open items
+integration notes, the whole sign-off run r11 with the own checks, and release 1.0 (r12). The list of open items
 (`signoff/pending`) is empty.
 
 Open, or passed with little to spare:
 
-- The release run at the tag (`make signoff RECORD=1` and `signoff run --release` from a fresh
-  clone) is recorded in runs/ after it has run.
 - Setup at SS passes by 12.9 ps, less than r09's 19.5 ps, since hold repair in every mode added
   about 3,000 cells.
 - The whole workload's average power is not signed off: the sign-off power check reads the miss
