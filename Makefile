@@ -1,3 +1,17 @@
+# MEMORY CLOCK
+# Release 1.2's memory clock gates stand behind MEMORY_CLOCK until they are signed off. free, the
+# default, is release 1.1's form, which clocks the cache and window memories in every cycle; gated
+# clocks each of them only in a cycle that accesses it. design.json and design_gated.json list
+# each form's RTL, and the flow takes the form's settings from flow/memory_clock_*.tcl.
+MEMORY_CLOCK ?= free
+export MEMORY_CLOCK
+DESIGN_FILE := $(if $(filter gated,$(MEMORY_CLOCK)),design_gated.json,design.json)
+ifeq ($(MEMORY_CLOCK),gated)
+# The bench file list names design.json, so the gated form's bench is built in a folder of its own.
+override BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+override BENCH_DIR := build/bench_gated
+endif
+
 include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
@@ -8,12 +22,14 @@ TOP := lanyard_ntb
 # Release 1.1's is the default; make OUTLINE=1.0 builds release 1.0's outline again.
 OUTLINE ?= 1.1
 export OUTLINE
-SETTINGS := flow/settings.tcl flow/outline_$(OUTLINE).tcl
+SETTINGS := flow/settings.tcl flow/outline_$(OUTLINE).tcl flow/memory_clock_$(MEMORY_CLOCK).tcl
+# The sign-off command takes the outline and the RTL form as variables of its configuration.
+SIGNOFF_VARS := -D outline=$(OUTLINE) -D design_file=$(DESIGN_FILE)
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 LOG_DIR := $(FLOW_DIR)/logs
 
-RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 FLOW_CONSTRAINTS := constraints/flow.sdc constraints/common.sdc constraints/macro_margin.sdc
 MODE_CONSTRAINTS := $(foreach mode,func bist shift,constraints/$(mode).sdc)
 FLOW_SCRIPTS := $(SETTINGS) flow/report.tcl flow/timing.tcl
@@ -66,7 +82,7 @@ define run_stage
 endef
 
 # SYNTHESIS
-$(SYNTH_DIR)/synth.key: $(wildcard design.json) $(RTL_FILES) tools/synth.tcl $(FLOW_CONSTRAINTS) FORCE
+$(SYNTH_DIR)/synth.key: $(DESIGN_FILE) $(RTL_FILES) tools/synth.tcl $(FLOW_CONSTRAINTS) FORCE
 	$(write_key)
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/synth.key
@@ -149,7 +165,7 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 
 # The early sign-off check of the constraints and taps, on the placed layout.
 early: $(FLOW_DIR)/5_place.odb
-	signoff run signoff/$(TOP).toml -D outline=$(OUTLINE) --early $(FLOW_DIR)/5_place.def
+	signoff run signoff/$(TOP).toml $(SIGNOFF_VARS) --early $(FLOW_DIR)/5_place.def
 
 # SIGN-OFF
 # Every result again from the committed files: synthesis to GDS, the hand-off views, the sign-off
@@ -161,7 +177,7 @@ signoff:
 	$(MAKE) flow
 	$(MAKE) handoff
 	status=0; \
-	signoff run signoff/$(TOP).toml -D outline=$(OUTLINE) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) || status=1; \
 	bash scripts/own_checks.sh || status=1; \
 	exit $$status
 
@@ -172,7 +188,7 @@ SPEC_VIEWS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.
 
 spec-reading:
 	python3 scripts/spec_power_views.py build/spec_views $(SPEC_VIEWS)
-	signoff run signoff/$(TOP).toml -D outline=$(OUTLINE) -D macro_views=build/spec_views --only power,ir -j 4 --out build/spec_reading
+	signoff run signoff/$(TOP).toml $(SIGNOFF_VARS) -D macro_views=build/spec_views --only power,ir -j 4 --out build/spec_reading
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

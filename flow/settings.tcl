@@ -33,6 +33,12 @@ set dont_use {DFFHQx4_ASAP7_75t_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
 set outline [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "" ? $::env(OUTLINE) : "1.1"}]
 source flow/outline_$outline.tcl
 
+# MEMORY CLOCK
+# Each form of the memory clock has its own settings file, chosen by MEMORY_CLOCK, release 1.1's
+# free-running form by default as in the Makefile.
+set memory_clock [expr {[info exists ::env(MEMORY_CLOCK)] && $::env(MEMORY_CLOCK) ne "" ? $::env(MEMORY_CLOCK) : "free"}]
+source flow/memory_clock_$memory_clock.tcl
+
 # FLOORPLAN
 set frozen_area 51046.0             ;# um2 of placed cells, taps and macros at RTL freeze
 set placement_growth 0.05           ;# taps, port buffers and repair, from the last placed run

@@ -1,6 +1,6 @@
 # The release part holds what follows its outline: the chip grid's feed points and any goal of its own.
-include = ["signoff/lanyard_ntb.limits.toml", "signoff/outline_$outline.toml"]
-design = "design.json"
+include = ["signoff/lanyard_ntb.limits.toml", "signoff/outline_$outline.toml", "signoff/power_window_$power_window.toml"]
+design = "$design_file"
 
 [files]
 synth = "build/synth/lanyard_ntb.v"
@@ -12,6 +12,8 @@ gds = "build/flow/final.gds"
 # their power, for the specification-only reading of macro power in a power and drop run of its own.
 [vars]
 outline = "1.1"
+power_window = "burst"
+design_file = "design.json"
 macro_views = "$FLOW_HOME/platforms/asap7/lib/NLDM"
 
 # AREA
@@ -255,7 +257,4 @@ needs = ["build/handoff/pin_map.rst"]
 # final layout into the release part (make feed-points).
 [power]
 mode = "func"
-# The grid is signed off at its busiest sustained activity: the workload's miss burst, in which
-# every stall queue regfile writes and reads in about 96% of the cycles.
-from_ns = "burst_start_ns"
-to_ns = "burst_end_ns"
+# The window comes from signoff/power_window_$power_window.toml.
