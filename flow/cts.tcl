@@ -219,9 +219,10 @@ estimate_parasitics -placement
 
 # MACRO LEAD
 # Each macro's lead is the mean early arrival at FF of the flops that drive its inputs, less the
-# late arrival at its clock pin, as the hold check at FF takes them. It is judged on global routes,
+# late arrival at its clock pin, as the hold check at FF takes them. The settings say whether the
+# mean or the least of the macros' leads is set (macro_lead_measure). It is judged on global routes,
 # since the long clock wires to the macros go to upper layers that the estimate from placement
-# does not foresee. Delay cells go ahead of the flops' tree, or of the macros' tree, until the mean
+# does not foresee. Delay cells go ahead of the flops' tree, or of the macros' tree, until that
 # lead is the set one. At the root they are common to every pair of flops, so only paths to and
 # from the macros and the ports see them.
 foreach {layer adjustment} $route_layer_adjustments {
@@ -232,12 +233,15 @@ set delay_cells 0
 while {1} {
   global_route
   estimate_parasitics -global_routing
-  set lead [mean [macro_leads $macros fast]]
-  puts [format "macro clock lead at FF: %.1f ps on average" $lead]
-  if {abs($lead - $macro_clock_lead) <= $macro_clock_tolerance || $delay_cells >= $clock_delay_most} {
+  set leads [macro_leads $macros fast]
+  set lead [mean $leads]
+  set least [tcl::mathfunc::min {*}$leads]
+  puts [format "macro clock lead at FF: %.1f ps on average, %.1f ps the least" $lead $least]
+  set judged [expr {$macro_lead_measure eq "least" ? $least : $lead}]
+  if {abs($judged - $macro_clock_lead) <= $macro_clock_tolerance || $delay_cells >= $clock_delay_most} {
     break
   }
-  if {$lead < $macro_clock_lead} {
+  if {$judged < $macro_clock_lead} {
     set delayed $flop_root
   } else {
     set delayed [$macro_root findITerm A]
@@ -363,10 +367,12 @@ global_connect
 estimate_parasitics -placement
 set figures [clock_figures]
 dict set figures macro_lead_route_estimate_fast [format %.1f $lead]
+dict set figures macro_lead_route_estimate_least_fast [format %.1f $least]
 dict set figures clock_delay_cells $delay_cells
 dict set figures hold_cells $hold_cells
 write_summary 5_cts $figures
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/reports/cts_paths.txt
+memory_clock_report $build/reports/memory_clock_cts.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 1 > $build/reports/cts_hold_paths.txt
 report_design_area
 

@@ -108,6 +108,7 @@ foreach mode $timing_modes {
 }
 report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/reports/final_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded -digits 1 > $build/reports/final_hold_paths.txt
+memory_clock_report $build/reports/memory_clock_final.txt
 report_checks -path_delay min -scenes [timing_scene shift fast] -group_path_count 20 -format full_clock_expanded -digits 1 > $build/reports/final_shift_hold_paths.txt
 report_design_area
 

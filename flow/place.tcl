@@ -132,6 +132,53 @@ if {$keep_register_port_buffers} {
 }
 repair_design
 
+# MEMORY CLOCK GATES
+# A memory's clock pin lies at its outer end, in a channel under placement blockage, 42 or 84 um
+# from the nearest row. Its clock gate stands at the foot of its column, in line with the pin,
+# where the memories' tree reaches it, and drives the pin with nothing between them. The column's
+# foot is the inner edge of the macros that the pin's line crosses, past the macro halo;
+# legalization then takes the nearest free site.
+if {$memory_gate_place} {
+  set core [$block getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set halo [ord::microns_to_dbu $macro_halo]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set moved 0
+  foreach inst $macros {
+    set clock [$inst findITerm clk]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set gate [$driver getInst]
+    set pin [$clock getBBox]
+    set x [$pin xCenter]
+    set south [expr {[$pin yCenter] < $middle}]
+    set foot [expr {$south ? [$core yMin] : [$core yMax]}]
+    foreach macro $macros {
+      set box [$macro getBBox]
+      if {$x < [$box xMin] - $halo || $x > [$box xMax] + $halo} {
+        continue
+      }
+      set foot [expr {$south ? max($foot, [$box yMax]) : min($foot, [$box yMin])}]
+    }
+    set master [$gate getMaster]
+    set y [expr {$south ? $foot + $halo : $foot - $halo - [$master getHeight]}]
+    $gate setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $gate setPlacementStatus PLACED
+    incr moved
+  }
+  puts "memory clock gates: $moved at the feet of their columns"
+}
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring

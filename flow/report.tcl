@@ -253,3 +253,49 @@ proc congested_edges {report} {
   close $file
   return $count
 }
+
+# MEMORY CLOCKS
+# One line a macro clock pin: the cell that drives it (a clock gate, or a buffer of the macros'
+# tree), its late arrival at FF and SS, the mean and the least lead at FF over the flops that drive
+# the macro, as the hold check at FF takes them, the worst hold slack at FF into its inputs, and the
+# worst setup slack at SS of its reads (paths through its outputs, in the functional and memory test
+# modes) and into its inputs. Slacks are blank where no path is timed.
+proc memory_clock_report {path} {
+  set file [open $path w]
+  puts $file [format "%-46s %-4s %-22s %7s %7s %7s %7s %7s %7s %7s" macro pin driver late_ff late_ss \
+    lead_ff least_ff hold_ff read_ss input_ss]
+  foreach macro [macro_launches] {
+    lassign $macro clock_pin launch
+    set cell [get_cells -of_objects $clock_pin]
+    set driver none
+    foreach pin [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] {
+      set driver [get_property [get_cells -of_objects $pin] ref_name]
+    }
+    set late_fast [clock_arrival $clock_pin fast late]
+    set late_slow [clock_arrival $clock_pin slow late]
+    set leads [lmap pin $launch { expr {[get_property $pin arrival_min_rise] - $late_fast} }]
+    set inputs {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_name $pin] ni {clk rclk wclk}} {
+        lappend inputs $pin
+      }
+    }
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set reads {}
+    if {[get_name $clock_pin] ne "wclk"} {
+      foreach mode {func bist} {
+        set slack [worst_slack [timing_scene $mode slow] max -through $outputs]
+        if {$slack ne ""} {
+          lappend reads $slack
+        }
+      }
+    }
+    set read [expr {[llength $reads] ? [format %.1f [tcl::mathfunc::min {*}$reads]] : ""}]
+    set hold [worst_slack fast min -to $inputs]
+    set setup [worst_slack slow max -to $inputs]
+    puts $file [format "%-46s %-4s %-22s %7.1f %7.1f %7.1f %7.1f %7s %7s %7s" [get_full_name $cell] \
+      [get_name $clock_pin] $driver $late_fast $late_slow [mean $leads] [tcl::mathfunc::min {*}$leads] \
+      [expr {$hold eq "" ? "" : [format %.1f $hold]}] $read [expr {$setup eq "" ? "" : [format %.1f $setup]}]]
+  }
+  close $file
+}

@@ -33,12 +33,6 @@ set dont_use {DFFHQx4_ASAP7_75t_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
 set outline [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "" ? $::env(OUTLINE) : "1.1"}]
 source flow/outline_$outline.tcl
 
-# MEMORY CLOCK
-# Each form of the memory clock has its own settings file, chosen by MEMORY_CLOCK, release 1.1's
-# free-running form by default as in the Makefile.
-set memory_clock [expr {[info exists ::env(MEMORY_CLOCK)] && $::env(MEMORY_CLOCK) ne "" ? $::env(MEMORY_CLOCK) : "free"}]
-source flow/memory_clock_$memory_clock.tcl
-
 # FLOORPLAN
 set frozen_area 51046.0             ;# um2 of placed cells, taps and macros at RTL freeze
 set placement_growth 0.05           ;# taps, port buffers and repair, from the last placed run
@@ -85,6 +79,7 @@ set macro_margin_modes {func bist}
 set clock_estimate_layer M5         ;# clock wires are estimated as routed on M5
 set macro_clock_buffer BUFx16f_ASAP7_75t_R
 set macro_clock_lead 50.0           ;# ps at FF, macro clock pins ahead of the flops that drive them
+set macro_lead_measure mean         ;# the lead that the delay cells set: mean or least over the macro clock pins
 set macro_clock_tolerance 8.0       ;# ps
 set clock_delay_cell BUFx4f_ASAP7_75t_R
 set clock_delay_most 12
@@ -103,3 +98,9 @@ set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # ECO
 set eco_hold_margin 11.5            ;# ps at FF, on the extracted wires
 set eco_setup_margin 15.0           ;# ps at SS, kept on the paths that hold repair lengthens, for the wires that it reroutes
+
+# MEMORY CLOCK
+# Each form of the memory clock has its own settings file, chosen by MEMORY_CLOCK, release 1.1's
+# free-running form by default as in the Makefile.
+set memory_clock [expr {[info exists ::env(MEMORY_CLOCK)] && $::env(MEMORY_CLOCK) ne "" ? $::env(MEMORY_CLOCK) : "free"}]
+source flow/memory_clock_$memory_clock.tcl
