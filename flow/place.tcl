@@ -136,7 +136,7 @@ repair_design
 # A memory's clock pin lies at its outer end, in a channel under placement blockage, 42 or 84 um
 # from the nearest row. Its clock gate stands at the foot of its column, in line with the pin,
 # where the memories' tree reaches it, and drives the pin with nothing between them. The column's
-# foot is the inner edge of the macros that the pin's line crosses, past the macro halo;
+# foot is the inner edge of the macros of its half that the pin's line crosses, past the macro halo;
 # legalization then takes the nearest free site.
 if {$memory_gate_place} {
   set core [$block getCoreArea]
@@ -165,7 +165,7 @@ if {$memory_gate_place} {
     set foot [expr {$south ? [$core yMin] : [$core yMax]}]
     foreach macro $macros {
       set box [$macro getBBox]
-      if {$x < [$box xMin] - $halo || $x > [$box xMax] + $halo} {
+      if {$x < [$box xMin] - $halo || $x > [$box xMax] + $halo || ([$box yCenter] < $middle) != $south} {
         continue
       }
       set foot [expr {$south ? max($foot, [$box yMax]) : min($foot, [$box yMin])}]
