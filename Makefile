@@ -1,17 +1,3 @@
-# MEMORY CLOCK
-# Release 1.2's memory clock gates stand behind MEMORY_CLOCK until they are signed off. free, the
-# default, is release 1.1's form, which clocks the cache and window memories in every cycle; gated
-# clocks each of them only in a cycle that accesses it. design.json and design_gated.json list
-# each form's RTL, and the flow takes the form's settings from flow/memory_clock_*.tcl.
-MEMORY_CLOCK ?= free
-export MEMORY_CLOCK
-DESIGN_FILE := $(if $(filter gated,$(MEMORY_CLOCK)),design_gated.json,design.json)
-ifeq ($(MEMORY_CLOCK),gated)
-# The bench file list names design.json, so the gated form's bench is built in a folder of its own.
-override BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
-override BENCH_DIR := build/bench_gated
-endif
-
 include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
@@ -22,14 +8,14 @@ TOP := lanyard_ntb
 # Release 1.1's is the default; make OUTLINE=1.0 builds release 1.0's outline again.
 OUTLINE ?= 1.1
 export OUTLINE
-SETTINGS := flow/settings.tcl flow/outline_$(OUTLINE).tcl flow/memory_clock_$(MEMORY_CLOCK).tcl
-# The sign-off command takes the outline and the RTL form as variables of its configuration.
-SIGNOFF_VARS := -D outline=$(OUTLINE) -D design_file=$(DESIGN_FILE)
+SETTINGS := flow/settings.tcl flow/outline_$(OUTLINE).tcl
+# The sign-off command takes the outline as a variable of its configuration.
+SIGNOFF_VARS := -D outline=$(OUTLINE)
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 LOG_DIR := $(FLOW_DIR)/logs
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_CONSTRAINTS := constraints/flow.sdc constraints/common.sdc constraints/macro_margin.sdc
 MODE_CONSTRAINTS := $(foreach mode,func bist shift,constraints/$(mode).sdc)
 FLOW_SCRIPTS := $(SETTINGS) flow/report.tcl flow/timing.tcl
@@ -43,7 +29,7 @@ include flow/handoff.mk
 include flow/handoff_checks.mk
 
 .DEFAULT_GOAL := flow
-.PHONY: synth floorplan scan pdn place cts route eco finish gds flow picture early signoff spec-reading clean FORCE
+.PHONY: synth floorplan scan pdn place cts route eco finish gds flow picture early signoff spec-reading whole-power clean FORCE
 
 synth: $(SYNTH_DIR)/$(TOP).v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -82,7 +68,7 @@ define run_stage
 endef
 
 # SYNTHESIS
-$(SYNTH_DIR)/synth.key: $(DESIGN_FILE) $(RTL_FILES) tools/synth.tcl $(FLOW_CONSTRAINTS) FORCE
+$(SYNTH_DIR)/synth.key: design.json $(RTL_FILES) tools/synth.tcl $(FLOW_CONSTRAINTS) FORCE
 	$(write_key)
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/synth.key
@@ -189,6 +175,14 @@ SPEC_VIEWS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x64.
 spec-reading:
 	python3 scripts/spec_power_views.py build/spec_views $(SPEC_VIEWS)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_VARS) -D macro_views=build/spec_views --only power,ir -j 4 --out build/spec_reading
+
+# The power over the whole workload, from its start to its end, in a folder of its own: the
+# sign-off power check again with no window (signoff/power_window_whole.toml). The signed-off
+# power and drop are the miss burst's. scripts/power_groups.py gives the instance table by group
+# and each memory's enabled and clocked shares from either folder.
+whole-power:
+	signoff run signoff/$(TOP).toml $(SIGNOFF_VARS) -D power_window=whole --only power -j 4 --out build/whole_power
+	python3 scripts/power_groups.py build/whole_power
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

@@ -66,7 +66,7 @@ header reaches T seven edges later, where it either leaves, is enqueued, or both
      - window index selected by ``SHIFT``, window address register
    * - 2
      - W2
-     - the four window macros read
+     - the one window macro that index bits 9:8 select read
    * - 3
      - W3
      - entry selected by index bits 9:8, checked and registered
@@ -217,8 +217,9 @@ Clocks, resets and test
 
 - ``clk`` enters at the south edge centre. The registers get a buffered tree, and port registers on
   the west and east edges stay within 30 ps of the mean arrival. The 46 macros get a tree of their own
-  from the clock port, and five delay cells ahead of the register tree make the macro clock pins about
-  50 ps earlier than the registers that drive them, at the fast corner, where hold binds. The macros'
+  from the clock port, and delay cells ahead of the register tree make the macro clock pins at least
+  30 ps earlier than the registers that drive them, at the fast corner, where hold binds (about
+  50 ps on average). The macros'
   50 ps hold (55 ps derated) plus 8 ps uncertainty then needs only about 15 ps from the launching
   flop, and the read paths gain the lead. The macro tree is mostly wire, so at the slow corner the
   lead grows to about 200 ps. That costs setup on the write side into the macros, which has over
@@ -229,9 +230,27 @@ Clocks, resets and test
 - Each port of a stall queue regfile is clocked through a clock gate enabled by the registered read
   or write enable that goes to the macro in the same cycle. The queue is idle while the pipeline
   hits, and its two ports clocked every cycle took 8 mW per regfile in the power run, five times
-  the macro's budget. The gates hang on the macros' tree in place of the macro pins, so those pins
-  keep the lead less the gate's delay (at least 38 ps at the fast corner in run r07). A read port
-  whose clock is stopped holds its last output, which is never used without a read.
+  the macro's budget. A read port whose clock is stopped holds its last output, which is never used
+  without a read.
+- Release 1.2 clocks every cache and window memory the same way, for release 1.1's power report:
+  the kit's views of these memories charge 1.345 pJ on each edge of the clock pin whatever
+  ``ce_in`` is, and the 40 memories clocked in every cycle took 161.4 mW in the miss burst, six of
+  the eight window memories for no read. Each wrapper has three clock gates: the macro's, opened by
+  the registered enable that goes to ``ce_in`` in the same cycle; the address register's, opened
+  when the memory is accessed; and the write data register's, opened when it is written (fills,
+  single-page and global clears and the reset scrub, window register writes, and memory test
+  writes), since the clears and the scrub write through that register too. A window memory is
+  enabled only for the scrub, or for a header accepted at A or a register access whose index
+  selects it. The memory test runs at speed through the same gates, and in shift their SE passes
+  the clock to the wrappers' scan flops.
+- The memories' gates hang on the macros' tree in place of the macro pins. A memory's clock pin lies
+  at its outer end, 42 um (data) or 84 um (tag, window) from the nearest row, in a channel under
+  placement blockage, so each gate stands at the foot of its column in line with the pin, beside the
+  tree's leaves, and drives the pin with nothing between them. The wire after the gate then differs
+  by class, so the delay cells set the least lead over the macro clock pins to 30 ps at FF on
+  global routes, in place of a mean of 50 ps, and the clock tree's report per memory
+  (``build/flow/reports/memory_clock_*.txt``) gives each pin's lead at FF and its read slack at SS
+  at the tree, after routing and on the final layout.
 - ``reg_clk`` clocks the register port block only. The request and acknowledge levels cross with
   two-flop synchronizers, with address, data and read data held stable under them.
 - Registers use a synchronous reset from each domain's reset synchronizer. The synchronizer flops are
@@ -358,6 +377,14 @@ about 190 mA at 0.7 V and may drop 21 mV (3%). The chip's own grid drop adds to 
   specification's macro power, since the regfile views charge 1.3 pJ for each clock edge. Each
   regfile port is therefore clocked only when it reads or writes (see Clocks). The run records give
   the drop under both readings.
+- Release 1.2 clocks each cache and window memory only in the cycles that access it (see Clocks),
+  with its address and write data registers behind clock gates of their own. The memory clock pins'
+  energy is most of the instances' power: in release 1.1's miss burst the 40 memories took
+  167.2 mW of 268.2 mW, though the cache memories are enabled in 95.8 to 98.8% of its cycles and
+  three window memories of each direction in none. Release 1.2 holds the burst's power to at most
+  335 mW (a goal of its own, against 359.4 mW in release 1.1). The run records give the instance
+  table by group, each memory's enabled and clocked shares, and the power over the whole workload
+  as well as over the burst (``make whole-power``).
 
 Timing budget
 -------------

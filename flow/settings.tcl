@@ -78,11 +78,18 @@ set timing_modes {func bist shift}  ;# from the tree on, each mode at SS and FF
 set macro_margin_modes {func bist}
 set clock_estimate_layer M5         ;# clock wires are estimated as routed on M5
 set macro_clock_buffer BUFx16f_ASAP7_75t_R
-set macro_clock_lead 50.0           ;# ps at FF, macro clock pins ahead of the flops that drive them
-set macro_lead_measure mean         ;# the lead that the delay cells set: mean or least over the macro clock pins
+# Each cache and window memory takes its clock through a gate at the foot of its column (plan,
+# Clocks). The wire from a gate to its pin is 84 um for a tag or window memory and 42 um for a data
+# memory, so the leads spread by class and the tag and window memories get the least. The delay
+# cells therefore set the least lead over the macro clock pins, which bounds the hold cells on
+# every macro input, not the mean: on the placed layout of the first gated run (r16) the least lay
+# about 20 ps under the mean, and a least of 30 ps at FF keeps the mean near release 1.1's 50 ps.
+set memory_gate_place 1             ;# each memory's gate at the foot of its column, in line with its clock pin
+set macro_clock_lead 30.0           ;# ps at FF, macro clock pins ahead of the flops that drive them, on global routes
+set macro_lead_measure least        ;# the lead that the delay cells set: mean or least over the macro clock pins
 set macro_clock_tolerance 8.0       ;# ps
 set clock_delay_cell BUFx4f_ASAP7_75t_R
-set clock_delay_most 12
+set clock_delay_most 16
 set scan_link_delay_cell BUFx2_ASAP7_75t_R
 set tap_reach 40.0                  ;# um, farthest tree buffer that the test clock mux is moved to
 set hold_margin 12.0                ;# ps at FF, before the routed timing is known
@@ -98,9 +105,3 @@ set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # ECO
 set eco_hold_margin 11.5            ;# ps at FF, on the extracted wires
 set eco_setup_margin 15.0           ;# ps at SS, kept on the paths that hold repair lengthens, for the wires that it reroutes
-
-# MEMORY CLOCK
-# Each form of the memory clock has its own settings file, chosen by MEMORY_CLOCK, release 1.1's
-# free-running form by default as in the Makefile.
-set memory_clock [expr {[info exists ::env(MEMORY_CLOCK)] && $::env(MEMORY_CLOCK) ne "" ? $::env(MEMORY_CLOCK) : "free"}]
-source flow/memory_clock_$memory_clock.tcl

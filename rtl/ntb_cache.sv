@@ -2,6 +2,7 @@
 module ntb_cache (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        mbist_mode,
   // access presented at W3, registered by the wrappers at C1, done by the macros at C2
   input  logic        read,
@@ -150,6 +151,7 @@ module ntb_cache (
 
     ntb_ram_256x64 u_tag (
       .clk         (clk),
+      .scan_en     (scan_en),
       .mbist_mode  (mbist_mode),
       .func_ce     (tag_ce[way]),
       .func_we     (tag_we),
@@ -168,6 +170,7 @@ module ntb_cache (
 
     ntb_ram_256x64 u_data (
       .clk         (clk),
+      .scan_en     (scan_en),
       .mbist_mode  (mbist_mode),
       .func_ce     (data_ce[way]),
       .func_we     (data_we),

@@ -196,6 +196,7 @@ module ntb_dir #(
     .scan_en        (scan_en),
     .mbist_mode     (mbist_mode),
     .shift          (shift),
+    .a_lookup       (token_a[TOKEN_HEADER]),
     .a_window       (token_a[TOKEN_WINDOW]),
     .a_header       (a_header),
     .a_sideband     (a_sideband),
@@ -314,6 +315,7 @@ module ntb_dir #(
   ntb_cache u_cache (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .mbist_mode       (mbist_mode),
     .read             (token_w3[TOKEN_HEADER] | token_w3[TOKEN_READ]),
     .read_set         (token_w3[TOKEN_READ] ? inval_head_key[7:0] : w3_key[7:0]),

@@ -1,6 +1,8 @@
-// Wrapper of one 256x128 single-port macro with its input registers and memory test compare.
+// Wrapper of one 256x128 single-port macro with its input registers, its clock gates and memory test
+// compare.
 module ntb_ram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         mbist_mode,
   input  logic         func_ce,
   input  logic         func_we,
@@ -17,6 +19,11 @@ module ntb_ram_256x128 (
   output logic [127:0] rd_out
 );
 
+  logic         access;
+  logic         write;
+  logic         address_clk;
+  logic         wdata_clk;
+  logic         macro_clk;
   logic         macro_ce;
   logic         macro_we;
   logic [7:0]   macro_addr;
@@ -24,23 +31,59 @@ module ntb_ram_256x128 (
   logic         mismatch;
 
   // INPUT REGISTERS
+  // The enables load in every cycle and open the macro's clock gate for the next one. The address
+  // loads only when the memory is accessed, and the write data only when it is written: fills,
+  // clears and the scrub in function, writes of the memory test.
+  assign access = mbist_mode ? bist_ce : func_ce;
+  assign write = mbist_mode ? bist_ce && bist_we : func_ce && func_we;
+
   always_ff @(posedge clk) begin
     if (mbist_mode) begin
       macro_ce <= bist_ce;
       macro_we <= bist_we;
-      macro_addr <= bist_addr;
-      macro_wdata <= {128{bist_data}};
     end else begin
       macro_ce <= func_ce;
       macro_we <= func_we;
-      macro_addr <= func_addr;
-      macro_wdata <= func_wdata;
     end
   end
 
+  ntb_clock_gate u_address_gate (
+    .clk       (clk),
+    .enable    (access),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  // Datapath register, no reset; macro_ce qualifies it.
+  always_ff @(posedge address_clk) begin
+    macro_addr <= mbist_mode ? bist_addr : func_addr;
+  end
+
+  ntb_clock_gate u_wdata_gate (
+    .clk       (clk),
+    .enable    (write),
+    .scan_en   (scan_en),
+    .gated_clk (wdata_clk)
+  );
+
+  // Datapath register, no reset; macro_we qualifies it.
+  always_ff @(posedge wdata_clk) begin
+    macro_wdata <= mbist_mode ? {128{bist_data}} : func_wdata;
+  end
+
+  // MACRO CLOCK GATE
+  // The macro is clocked only in a cycle that reads or writes it. Its Liberty view charges each
+  // edge of the clock pin whatever ce_in is, 4 mW a macro at 1.5 GHz.
+  ntb_clock_gate u_macro_gate (
+    .clk       (clk),
+    .enable    (macro_ce),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   // MACRO
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_addr),

@@ -6,6 +6,7 @@ module ntb_window (
   input  logic         mbist_mode,
   input  logic [5:0]   shift,
   // A stage
+  input  logic         a_lookup,
   input  logic         a_window,
   input  logic [127:0] a_header,
   input  logic [31:0]  a_sideband,
@@ -84,9 +85,15 @@ module ntb_window (
   logic [7:0]   macro_address;
   logic [127:0] macro_wdata;
 
+  // A memory is enabled, and so clocked, only for the scrub, or for a header accepted at A or a
+  // register access there whose index selects it.
+  logic access;
+
+  assign access = a_lookup | a_window;
+
   always_comb begin
     for (int macro = 0; macro < 4; macro++) begin
-      macro_ce[macro] = scrub | (index[9:8] == 2'(macro));
+      macro_ce[macro] = scrub | (access & (index[9:8] == 2'(macro)));
     end
   end
 
@@ -99,6 +106,7 @@ module ntb_window (
   for (genvar macro = 0; macro < 4; macro++) begin : g_macro
     ntb_ram_256x128 u_table (
       .clk         (clk),
+      .scan_en     (scan_en),
       .mbist_mode  (mbist_mode),
       .func_ce     (macro_ce[macro]),
       .func_we     (macro_we),

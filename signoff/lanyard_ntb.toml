@@ -1,6 +1,6 @@
 # The release part holds what follows its outline: the chip grid's feed points and any goal of its own.
 include = ["signoff/lanyard_ntb.limits.toml", "signoff/outline_$outline.toml", "signoff/power_window_$power_window.toml"]
-design = "$design_file"
+design = "design.json"
 
 [files]
 synth = "build/synth/lanyard_ntb.v"
@@ -13,7 +13,6 @@ gds = "build/flow/final.gds"
 [vars]
 outline = "1.1"
 power_window = "burst"
-design_file = "design.json"
 macro_views = "$FLOW_HOME/platforms/asap7/lib/NLDM"
 
 # AREA
@@ -21,6 +20,13 @@ macro_views = "$FLOW_HOME/platforms/asap7/lib/NLDM"
 [[goal]]
 figure = "die_area_um2"
 max = 72000
+
+# POWER
+# Release 1.2 recovers power on release 1.1's outline: the cache and window memories are clocked
+# only in the cycles that access them. The burst's power was 359.4 mW in release 1.1.
+[[goal]]
+figure = "power_mw"
+max = 335
 
 # MODES
 [[mode]]

@@ -20,7 +20,11 @@ empty folder if wanted, and run `make signoff RECORD=1`, then `signoff run signo
 --release`. The layout is the same at every run of one commit. On later commits `make OUTLINE=1.0`
 builds release 1.0's outline again, but its sign-off belongs to its own commit.
 
-Release 1.1 is the present one: the same frozen design in a die 10% smaller, for die cost across
+Release 1.2 is the default from the commit that made the memory clock gates the default on: the
+same outline as release 1.1, with every cache and window memory clocked only in the cycles that
+access it, for power. Its release run and figures are recorded below once that run has passed.
+
+Release 1.1 is the same frozen design in a die 10% smaller than release 1.0's, for die cost across
 the eight copies. Its release run r15, from a fresh clone of b110950, gave SIGNOFF PASS in
 `make signoff RECORD=1` with every own check passing and every hand-off view passing its check
 against the layout, and then passed `signoff run --release` with nothing open (30 checks, record
@@ -102,6 +106,7 @@ and SLVT share.
 | `make flow` | synthesis, floorplan, scan swap, power grid, placement, clock tree, routing, ECO, final views and GDS in `build/flow/` |
 | `make handoff` | GDS, abstract LEF, SS and FF timing models, netlist, SPEF, the constraints of each mode, and the scan and memory test descriptions, from the final layout, in `build/handoff/`, each then checked against the layout |
 | `make signoff` | a clean rebuild to GDS, the hand-off views, the whole sign-off run and the own checks; `RECORD=1` renews `runs/signoff.csv` |
+| `make whole-power` | the sign-off power check over the whole workload, with no window, in `build/whole_power/`, and its table by group and memory (`scripts/power_groups.py`) |
 | `make spec-reading` | the sign-off power and drop checks again with the specification's macro figures alone, in `build/spec_reading/` |
 | `make pin-map` | writes the integration notes' pin map again from the final layout |
 | `make feed-points` | writes the release's feed points (`signoff/feed_points_*.toml`) again from the final layout |
