@@ -1,4 +1,4 @@
-// Wrapper of one 256x64 single-port macro with its input registers, its clock gates and memory test
+// Wrapper of one 256x64 single-port macro with its input registers, its clock gate and memory test
 // compare.
 module ntb_ram_256x64 (
   input  logic        clk,
@@ -21,8 +21,6 @@ module ntb_ram_256x64 (
 
   logic        access;
   logic        write;
-  logic        address_clk;
-  logic        wdata_clk;
   logic        macro_clk;
   logic        macro_ce;
   logic        macro_we;
@@ -33,7 +31,8 @@ module ntb_ram_256x64 (
   // INPUT REGISTERS
   // The enables load in every cycle and open the macro's clock gate for the next one. The address
   // loads only when the memory is accessed, and the write data only when it is written: fills,
-  // clears and the scrub in function, writes of the memory test.
+  // clears and the scrub in function, writes of the memory test. Both hold by their enables, not
+  // by clock gates of their own: 80 more gates in the flops' tree spread its arrivals (run r16).
   assign access = mbist_mode ? bist_ce : func_ce;
   assign write = mbist_mode ? bist_ce && bist_we : func_ce && func_we;
 
@@ -47,28 +46,17 @@ module ntb_ram_256x64 (
     end
   end
 
-  ntb_clock_gate u_address_gate (
-    .clk       (clk),
-    .enable    (access),
-    .scan_en   (scan_en),
-    .gated_clk (address_clk)
-  );
-
-  // Datapath register, no reset; macro_ce qualifies it.
-  always_ff @(posedge address_clk) begin
-    macro_addr <= mbist_mode ? bist_addr : func_addr;
+  // Datapath registers, no reset; macro_ce and macro_we qualify them.
+  always_ff @(posedge clk) begin
+    if (access) begin
+      macro_addr <= mbist_mode ? bist_addr : func_addr;
+    end
   end
 
-  ntb_clock_gate u_wdata_gate (
-    .clk       (clk),
-    .enable    (write),
-    .scan_en   (scan_en),
-    .gated_clk (wdata_clk)
-  );
-
-  // Datapath register, no reset; macro_we qualifies it.
-  always_ff @(posedge wdata_clk) begin
-    macro_wdata <= mbist_mode ? {64{bist_data}} : func_wdata;
+  always_ff @(posedge clk) begin
+    if (write) begin
+      macro_wdata <= mbist_mode ? {64{bist_data}} : func_wdata;
+    end
   end
 
   // MACRO CLOCK GATE
