@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any RTL was written, by re
 part in it. They worked concrete cases through it and reported only faults they could show. A
 second reading of the plan added five cases (R2-1 to R2-5). The clock gates of the stall queue
 regfiles and the grid changes made at RTL freeze had a review of their own (R3-1 to R3-5), and so
-had the area recovery of release 1.1 before its work began (AR-1 to AR-5). Each row gives the
+had the area recovery of release 1.1 before its work began (AR-1 to AR-5), and the power recovery
+of release 1.2, the memory clock gates, before its work began (PR-1 to PR-4). Each row gives the
 failing case, its severity, the fix now in the plan or the interface specification, and the test or run that covers
 it. Bench tests are runs of the testbench (``+test=NAME``) and the case label inside that run.
 
@@ -212,3 +213,46 @@ it. Bench tests are runs of the testbench (``+test=NAME``) and the case label in
        (flow/floorplan.tcl, ``ingress_beside_queue``).
      - final timing at SS of the ingress paths (the five worst setup paths in run r15's record);
        the pin map
+   * - PR-1
+     - The tag memories are written by single-page clears, global clears and the reset scrub as well
+       as by fills, with write data 0 unless a fill, and the window scrub writes zeros through the
+       same register. A write data register that loads only on fills and register writes would
+       leave cleared ways valid and scrub stale words.
+     - serious
+     - Each wrapper's address register loads whenever the memory is accessed, and its write data
+       register whenever it is written (``func_ce & func_we``, or ``bist_ce & bist_we`` in the
+       memory test), whatever writes it.
+     - the bench's invalidation, core_reset, registers and bist runs on the gated form (r16 and the
+       release run r17), the reset X check (``make xcheck``), sign-off ``equiv`` and ``rtl`` on the
+       final netlist (r17)
+   * - PR-2
+     - A pending row makes ``make signoff`` end SIGNOFF OPEN and ``--release`` fail, so a missed
+       power goal or a mutant survivor listed as pending would leave the job unable to cut a
+       release.
+     - serious
+     - The power goal (at most 335 mW) was added with the commit that made the gates the default,
+       after layout r16 had met it. The mutant that survives within the bars is written in the
+       README's open items with the test that would catch it, and has no pending row.
+     - the release run r17; the mutant check's table (r17)
+   * - PR-3
+     - A memory's clock pin is 42 or 84 um from the nearest row, inside a channel under placement
+       blockage, so a gate cannot stand at the pin, and the clock tree script corrected only the
+       mean lead. Every cache and window memory read takes the gate's delay at SS.
+     - serious
+     - Each gate is placed at the foot of its column in line with the pin, with nothing between
+       gate and pin; the delay cells set the least lead over the macro clock pins (30 ps at FF on
+       global routes) in place of the mean, with up to 16 cells; the flow writes the lead at FF
+       and the read slack at SS of every macro clock pin at the tree, after routing and on the
+       final layout.
+     - the per-memory clock reports of r16 and r17, the macro slack and hold margin checks, sign-off
+       ``slack`` (r17)
+   * - PR-4
+     - The window enable (``scrub | index[9:8] == m``) is not qualified by an accepted header or a
+       register access, so window memory 0 of each direction is enabled in every burst cycle and,
+       with no traffic, the memory that the stale index selects stays clocked.
+     - serious
+     - The enable is qualified by a header accepted at A (``token_a[TOKEN_HEADER]``), a register
+       access at A or the scrub.
+     - the power check's instance table and each window memory's enabled share over the burst and
+       the whole workload (r16: window memory 0 enabled in 55.4% of the whole workload's cycles,
+       against 100% in release 1.1)
