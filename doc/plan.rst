@@ -235,14 +235,14 @@ Clocks, resets and test
 - Release 1.2 clocks every cache and window memory the same way, for release 1.1's power report:
   the kit's views of these memories charge 1.345 pJ on each edge of the clock pin whatever
   ``ce_in`` is, and the 40 memories clocked in every cycle took 161.4 mW in the miss burst, six of
-  the eight window memories for no read. Each wrapper has three clock gates: the macro's, opened by
-  the registered enable that goes to ``ce_in`` in the same cycle; the address register's, opened
-  when the memory is accessed; and the write data register's, opened when it is written (fills,
+  the eight window memories for no read. Each wrapper clocks its macro through a clock gate opened by
+  the registered enable that goes to ``ce_in`` in the same cycle. Its address register loads only
+  when the memory is accessed, and its write data register only when it is written (fills,
   single-page and global clears and the reset scrub, window register writes, and memory test
-  writes), since the clears and the scrub write through that register too. A window memory is
-  enabled only for the scrub, or for a header accepted at A or a register access whose index
-  selects it. The memory test runs at speed through the same gates, and in shift their SE passes
-  the clock to the wrappers' scan flops.
+  writes), since the clears and the scrub write through that register too; both hold by their load
+  enables, since clock gates of their own, 80 in all, spread the flops' tree (run r16). A window
+  memory is enabled only for the scrub, or for a header accepted at A or a register access whose
+  index selects it. The memory test runs at speed through the same gates.
 - The memories' gates hang on the macros' tree in place of the macro pins. A memory's clock pin lies
   at its outer end, 42 um (data) or 84 um (tag, window) from the nearest row, in a channel under
   placement blockage, so each gate stands at the foot of its column in line with the pin, beside the
@@ -378,7 +378,7 @@ about 190 mA at 0.7 V and may drop 21 mV (3%). The chip's own grid drop adds to 
   regfile port is therefore clocked only when it reads or writes (see Clocks). The run records give
   the drop under both readings.
 - Release 1.2 clocks each cache and window memory only in the cycles that access it (see Clocks),
-  with its address and write data registers behind clock gates of their own. The memory clock pins'
+  and loads its address and write data registers only when they are used. The memory clock pins'
   energy is most of the instances' power: in release 1.1's miss burst the 40 memories took
   167.2 mW of 268.2 mW, though the cache memories are enabled in 95.8 to 98.8% of its cycles and
   three window memories of each direction in none. Release 1.2 holds the burst's power to at most
