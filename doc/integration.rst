@@ -37,12 +37,16 @@ Power
   ``VSS`` at y = 20.8 + 25.6k um (k = 0 to 11) in the block's coordinates. That gives twelve M8 rows
   of each rail over the block's 28 M7 straps of that rail, 336 feed points a rail. The chip grid
   must put its M8 straps there. Elsewhere, or coarser, the drop inside the block rises.
-- The pitch and offsets follow the outline. The worst drop lies beside the lower end of the f2h
-  stall queue column (y = 88.7 um) and beside the upper end of the h2f column (y = 217.2 um), and
+- The pitch and offsets follow the outline, which release 1.2 keeps with the same grid. In release
+  1.1 the worst drop lay beside the lower end of the f2h stall queue column (y = 88.7 um) and
+  beside the upper end of the h2f column (y = 217.2 um), and
   the rows stand a ``VDD`` strap 4 um from each and a ``VSS`` strap within 9 um. Release 1.0's
   taller die (322.65 um) was analysed with M8 straps every 40 um, ``VDD`` at y = 20 + 40k um and
   ``VSS`` at y = 40 + 40k um. On release 1.1's 305.91 um die that grid leaves seven ``VSS`` rows,
   and at 36 um the nearest ``VSS`` row lay 17 um from the hot spot, where the drop reached 2.53%.
+  With the memories clocked only when accessed, release 1.2's worst drop is 1.15% on ``VDD``, in the
+  f2h stall queue's head buffer (y = 120.2 um), and 1.13% on ``VSS``, at an f2h cache tag memory
+  (run r17); the grid is kept as it is, since the stall queue columns' load is unchanged.
 - Static IR drop adds across the levels. Of the 3% of the supply allowed for each rail, the block
   keeps 2.5% for its own drop from the M8 crossings, and the chip grid's drop down to the M8 straps
   must fit in the remaining 0.5%. The block's measured figures are below (Power and drop).
@@ -71,12 +75,25 @@ Clocks and resets
 - After a core reset, software reprograms ``SHIFT`` and the window table: the reset scrubs every
   window valid bit.
 
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+From release 1.2 every cache and window memory, like every stall queue regfile port, is clocked
+through a clock gate inside the block that opens only in a cycle that reads, writes, clears, scrubs
+or tests it. Nothing of this shows at the ports: the gates hang on the block's own macro tree, their
+test enable is ``scan_en``, and the timing models, constraints and insertion delays below include
+them. For the chip the difference is in the supply current, which now follows the traffic: with no
+headers and no register access, the 40 memories draw only their leakage and the specification's
+figures, and a burst of headers starts up to 17 memories a direction in one cycle. The drop is
+signed off at the busiest sustained activity (Power and drop); the chip's decoupling must take the
+step from idle to that activity, which the static analysis does not judge.
+
 Insertion delay and the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The chip's tree must clock the flops at the far end of each port at the block's port registers'
 arrival, since the port budgets count from there. The figures are from the hand-off timing check
-on release 1.1's layout (runs r14 and r15), all without derates and behind the constraints'
+on release 1.2's layout (run r17), all without derates and behind the constraints'
 driving cell of ``clk`` (``BUFx4``): the models' insertion delay as the models give it, and the arrivals at the block's
 registers in its own timing. The model's insertion agrees with the block's own within 3.4 ps.
 
@@ -87,26 +104,30 @@ registers in its own timing. The model's insertion agrees with the block's own w
      - SS (ps)
      - FF (ps)
    * - ``clk`` insertion in the model, earliest to latest
-     - 221.2 to 443.2
-     - 145.1 to 255.9
+     - 238.8 to 499.6
+     - 153.6 to 273.3
    * - ``clk`` at the host port registers (654), mean
-     - 420.9
-     - 239.0
+     - 465.9
+     - 248.5
    * - ``clk`` at the fabric port registers (654), mean
-     - 420.4
-     - 237.7
+     - 464.8
+     - 246.8
    * - ``clk`` at all 25,937 registers, earliest to latest (mean)
-     - 378.0 to 461.8 (420.1)
-     - 212.6 to 265.4 (237.7)
+     - 411.5 to 521.1 (465.9)
+     - 218.6 to 283.7 (248.5)
    * - ``clk`` at the 46 macros, earliest to latest (mean)
-     - 207.4 to 280.0 (238.4)
-     - 135.0 to 176.1 (155.6)
+     - 224.1 to 299.8 (256.5)
+     - 143.1 to 184.1 (162.9)
    * - ``reg_clk`` insertion in the model, earliest to latest
-     - 111.2 to 119.3
-     - 65.6 to 70.7
+     - 152.7 to 164.2
+     - 81.9 to 89.1
    * - ``reg_clk`` at the 84 register port registers, mean
-     - 115.0
-     - 67.0
+     - 157.3
+     - 83.6
+
+Against release 1.1 the port registers' mean arrival is 45 ps later at SS and 10 ps later at FF:
+the flops' tree of release 1.2's layout is one level deeper (run r16). The macros' arrivals are
+their clock pins', behind the memory clock gates.
 
 The chip balances to the port registers' mean arrival, not to the spread of the core's registers.
 The models carry the insertion delay of ``clk`` as the latency of the clock pin, so a tree built
@@ -117,12 +138,11 @@ Hold margin kept for integration
 
 Every mode holds at least 10 ps at FF in the block's own timing (the plan, Hold margin for
 integration): the models read hold at most a few ps more optimistic than the block itself, and flat
-timing at the top reads hold inside a block up to 6 ps worse than alone. On release 1.1's layout (run r15)
-the worst hold at FF was 11.2 ps in ``func``, 11.2 ps in ``bist`` and 14.1 ps in ``shift`` in the
-project's hold margin check, and 10.0 ps in ``func`` and ``bist`` and 13.6 ps in ``shift`` in the
-sign-off timing, and the models' hold arcs were at most 3.6 ps optimistic at FF and 5.5 ps at SS
-(the hand-off timing check). The most optimistic arcs are the register port's inputs, whose short
-paths sit behind the ``reg_clk`` tree. The chip may
+timing at the top reads hold inside a block up to 6 ps worse than alone. On release 1.2's layout (run r17)
+the worst hold at FF was 13.9 ps in every mode in the project's hold margin check, and 13.8 ps in
+every mode in the sign-off timing, and the models' hold arcs were at most 2.7 ps optimistic at FF
+and 4.5 ps at SS (the hand-off timing check; release 1.1: 3.6 and 5.5 ps). The most optimistic arcs
+at SS are the register port's inputs, whose short paths sit behind the ``reg_clk`` tree. The chip may
 use up to 10 ps of that hold for its own effects at the ports and inside the block.
 
 The models hold the block's arcs without derates. The chip applies its own cell and net derates to
@@ -139,11 +159,11 @@ the block's pin must cover the chip's clock skew between that flop and the block
 in the chip's own timing with its derates.
 
 The block meets hold against an input that changes at the mean arrival, so every input path carries
-delay: 846 hold cells stand behind the input ports in release 1.1 (1,685 in release 1.0). This
-costs setup at SS. In release 1.1's sign-off timing (run r15) the worst setup paths are fabric
-inputs into ``u_f2h.u_ingress.a_header``, at +29.4 ps and +29.7 ps, where hold cells take 120 and
-127 ps of the 336.7 ps that the 330 ps budget leaves; the worst hold at FF is an input too
-(``fab_ats_rx_msg[43]``, +10.0 ps). A chip that guarantees a minimum input delay above 0 gives the
+delay: 1,044 hold cells stand behind the input ports in release 1.2 (846 in release 1.1, 1,685
+in release 1.0). This costs setup at SS. In release 1.2's sign-off timing (run r17) the worst setup
+paths are fabric inputs into ``u_f2h.u_ingress.a_header``, at +16.7 ps and +18.8 ps, where hold
+cells take 132 and 131 ps of the 336.7 ps that the 330 ps budget leaves; the worst hold at FF is
+inside the block (13.8 ps). A chip that guarantees a minimum input delay above 0 gives the
 block that much setup back, but the block's views assume 0.
 
 Which view serves which mode
@@ -209,8 +229,9 @@ Sequences
 Power and drop
 --------------
 
-Figures of release 1.1 (run r15) at TT, 0.7 V, from the sign-off power and static drop analysis of
-the bench's workload run, with the chip grid above:
+Figures of release 1.2 (run r17) at TT, 0.7 V, from the sign-off power and static drop analysis of
+the bench's workload run, with the chip grid above; the whole workload's figure is the same power
+check with no window (``make whole-power``, run r16 on the same layout):
 
 .. list-table::
    :header-rows: 1
@@ -220,18 +241,25 @@ the bench's workload run, with the chip grid above:
      - worst drop VDD
      - worst drop VSS
    * - miss burst, 7,063.9 to 9,731.9 ns of the run (signed off)
-     - 359.4
-     - 1.99% (13.9 mV)
-     - 2.01% (14.0 mV)
+     - 331.6
+     - 1.15% (8.1 mV)
+     - 1.13% (7.9 mV)
+   * - whole workload, 0 to 22,981.8 ns (power only)
+     - 240.2
+     - not analysed
+     - not analysed
 
 The busiest window is the workload's miss burst, in which every stall queue regfile writes and
-reads in about 96% of the cycles; the drop is signed off there, and the block's share of each rail
-is 2.5%. Both worst points lie beside the lower end of the f2h stall queue column. Release 1.0 gave
-363.2 mW and 1.82% / 2.04% on its grid. Under the specification's macro figures alone, without the
-Liberty views' clock pin energy on top (``make spec-reading``), release 1.0's burst gave 149.3 mW
-and a drop of 1.30% on VDD and 1.31% on VSS; that reading was not run again on release 1.1. The
-whole workload's average power is not part of the sign-off run, which reads the burst window only;
-r09's sign-off, on the workload before its burst phase was added, gave 322 mW.
+reads in about 96% of the cycles and every cache memory is accessed in 96 to 99% of them; the drop
+is signed off there, and the block's share of each rail is 2.5%. The worst VDD point lies in the
+f2h stall queue's head buffer, beside that column, and the worst VSS point at an f2h cache tag
+memory. Release 1.1 gave 359.4 mW in the burst and 324.4 mW over the whole workload, with 1.99% /
+2.01% of drop on the same grid: in release 1.2 each cache and window memory is clocked only in the
+cycles that access it (Memory clock gates), so the idle window memories and, outside the burst,
+the idle cache memories no longer draw clock pin energy. Under the specification's macro figures
+alone, without the Liberty views' clock pin energy on top (``make spec-reading``), release 1.2's
+burst gives 146.7 mW and a drop of 1.03% on VDD and 0.93% on VSS (release 1.0: 149.3 mW, 1.30% /
+1.31%). The whole workload's power is measured, not signed off.
 
 What rests on estimates
 -----------------------

@@ -170,7 +170,28 @@ it ran. Each run that decided something has a record beside this table.
      - 0
      - 0
      - 94,479, 16,139
+   * - r16
+     - 145848d, ee6843f
+     - release 1.2's memory clock gates, layouts a to d: a judged at the tree, b stopped at
+       placement, c and d routed with sign-off slack, power and drop and the hand-off checks
+     - +5.8 (c), +16.7 (d)
+     - 0
+     - +11.7 (c), +13.8 (d)
+     - 0
+     - 0 (c, d)
+     - 
+     - 98,331, 16,571 (c); 100,313, 16,918 (d)
+   * - r17
+     - ee6843f (release 1.2)
+     - release: whole sign-off and ``--release``, SIGNOFF PASS, 331.6 mW in the burst
+     - +16.7
+     - 0
+     - +13.8 in every mode
+     - 0
+     - 0
+     - 0
+     - 100,313, 16,918
 
-``layout.png`` is the flow's ``build/flow/final.png`` of r15, reduced three times by
-``scripts/shrink_picture.py``. ``signoff.csv`` holds the figures that r15 recorded with
+``layout.png`` is the flow's ``build/flow/final.png`` of r17, reduced three times by
+``scripts/shrink_picture.py``. ``signoff.csv`` holds the figures that r17 recorded with
 ``--record``, against which the sign-off command's ``record`` check compares later runs.
