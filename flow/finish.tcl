@@ -93,9 +93,40 @@ foreach net [lrange [unrouted_nets] 0 19] {
   lappend faults [list routing opens "net $net has no wire"]
 }
 
+# FILL
+# Decap cells and fillers by kind, with the share of the empty sites that the decap cells take.
+set fill [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    dict incr fill [$master getName]
+  }
+}
+set fill_report [open $build/reports/fill.txt w]
+set decap_cells 0
+set decap_area 0.0
+set fill_area 0.0
+foreach name [lsort [dict keys $fill]] {
+  set master [[ord::get_db] findMaster $name]
+  set count [dict get $fill $name]
+  set area [expr {$count * [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set fill_area [expr {$fill_area + $area}]
+  if {[string match DECAP* $name]} {
+    incr decap_cells $count
+    set decap_area [expr {$decap_area + $area}]
+  }
+  puts $fill_report [format "%-24s %7d %10.1f um2" $name $count $area]
+}
+set decap_share [expr {$fill_area > 0 ? 100.0 * $decap_area / $fill_area : 0.0}]
+puts $fill_report [format "decap cells %d, %.1f um2, %.1f%% of the %.1f um2 of filled sites" $decap_cells $decap_area $decap_share $fill_area]
+close $fill_report
+
 # SLACK
 set figures [clock_figures]
 dict set figures loose_supply_pins $loose
+dict set figures decap_cells $decap_cells
+dict set figures decap_area [format %.0f $decap_area]
+dict set figures fill_area [format %.0f $fill_area]
 write_summary final $figures
 foreach mode $timing_modes {
   foreach corner {slow fast} side {max min} word {setup hold} {

@@ -33,6 +33,12 @@ set dont_use {DFFHQx4_ASAP7_75t_* DHLx* DLLx* *x1p*_ASAP7* *xp*_ASAP7*}
 set outline [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "" ? $::env(OUTLINE) : "1.1"}]
 source flow/outline_$outline.tcl
 
+# BASE LAYERS
+# Spare cells, fill and the clock tree's settings that differ between release 1.2 and 1.3, chosen
+# by BASE as in the Makefile.
+set base [expr {[info exists ::env(BASE)] && $::env(BASE) ne "" ? $::env(BASE) : "1.2"}]
+source flow/base_$base.tcl
+
 # FLOORPLAN
 set frozen_area 51046.0             ;# um2 of placed cells, taps and macros at RTL freeze
 set placement_growth 0.05           ;# taps, port buffers and repair, from the last placed run
@@ -100,7 +106,6 @@ set route_setup_margin 0.0          ;# ps
 set route_setup_floor -30.0         ;# ps at SS on global routes, below which the run stops
 set route_iterations 64
 set antenna_margin 10               ;# percent
-set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ECO
 set eco_hold_margin 11.5            ;# ps at FF, on the extracted wires
