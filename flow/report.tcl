@@ -13,16 +13,22 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# The clock pins of the flops on clk, without the register port's flops, the macros and the clock
-# gates.
+# The clock pins of the flops on clk, without the register port's flops, the macros, the clock
+# gates and the spare flops. A spare flop's clock pin is tied, so it has no arrival, and the timer
+# gives a figure above 1e29 that would swamp every mean and spread built from this list.
 proc flop_clock_pins {} {
   set register_port [dict create]
   foreach pin [get_fanout -from [get_ports reg_clk] -endpoints_only -flat] {
     dict set register_port [get_full_name $pin] 1
   }
+  set spare_pattern [expr {[info exists ::spare_prefix] ? "$::spare_prefix*" : ""}]
   set pins {}
   foreach pin [all_registers -clock_pins] {
-    if {[regexp {^(SDFH|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]
+    set cell [get_cells -of_objects $pin]
+    if {$spare_pattern ne "" && [string match $spare_pattern [get_full_name $cell]]} {
+      continue
+    }
+    if {[regexp {^(SDFH|DFF)} [get_property $cell ref_name]]
         && ![dict exists $register_port [get_full_name $pin]]} {
       lappend pins $pin
     }
