@@ -38,6 +38,7 @@ source flow/outline_$outline.tcl
 # by BASE as in the Makefile.
 set base [expr {[info exists ::env(BASE)] && $::env(BASE) ne "" ? $::env(BASE) : "1.2"}]
 source flow/base_$base.tcl
+set spare_prefix spare_              ;# instance names of spare cells and their tie cells
 
 # FLOORPLAN
 set frozen_area 51046.0             ;# um2 of placed cells, taps and macros at RTL freeze
