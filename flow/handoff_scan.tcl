@@ -36,13 +36,21 @@ proc scan_ends {net pin_name inverted} {
 # CHAINS
 # Each chain runs from its scan_in port, through the SI pin of each flop, to its scan_out port.
 # SDFH has only QN, so every flop passes its bit on inverted, and an inverter on a link inverts
-# again.
+# again. Spare flops are on no chain, with SI, SE and the clock tied, so their prefix leaves them
+# out.
 set scan_flops [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match $spare_prefix* [$inst getName]]} {
+    incr spare_flops
+  } else {
     dict set scan_flops [$inst getName] {}
   }
 }
+puts "spare flops left out: $spare_flops"
 
 set chains {}
 set chained [dict create]
