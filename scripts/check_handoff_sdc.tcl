@@ -64,9 +64,46 @@ if {$status} {
 # functional pins by set_max_delay alone.
 set clocks [all_clocks]
 report_result [expr {[llength $clocks] > 0}] sdc_clocks "clocks [lmap clock $clocks { get_name $clock }]"
-with_output_to_variable setup { check_setup -verbose -no_clock -loops -generated_clocks }
-report_result [expr {[string trim $setup] eq ""}] sdc_setup \
-    [expr {[string trim $setup] eq "" ? "check_setup finds nothing" : [first_lines $setup 8]}]
+with_output_to_variable setup { check_setup -verbose -loops -generated_clocks }
+
+# A register clock pin held constant, by a tie cell (the spare flops) or a logic constant, has no
+# clock and needs none, so it is counted apart. An unconnected clock pin is not constant and fails.
+with_output_to_variable unclocked { check_setup -verbose -no_clock }
+set constant_pins {}
+set unclocked_pins {}
+set listed 0
+foreach line [split $unclocked \n] {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {[regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
+        incr listed $count
+        continue
+    }
+    if {![string match " *" $line]} {
+        lappend unclocked_pins "unread line: [string trim $line]"
+        continue
+    }
+    set name [string trim $line]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [sta::pin_sim_logic_value $pin] in {0 1}} {
+        lappend constant_pins $name
+    } else {
+        lappend unclocked_pins $name
+    }
+}
+if {$listed != [llength $constant_pins] + [llength $unclocked_pins]} {
+    lappend unclocked_pins "check_setup counts $listed unclocked pins"
+}
+if {[llength $unclocked_pins] > 0} {
+    set open_text "register clock pins neither clocked nor constant: [llength $unclocked_pins]"
+    set setup "$open_text, [lrange $unclocked_pins 0 4]\n$setup"
+}
+set setup_text [expr {[string trim $setup] eq "" ? "check_setup finds nothing" : [first_lines $setup 8]}]
+if {[llength $constant_pins] > 0} {
+    append setup_text "; constant register clock pins left out: [llength $constant_pins], [lrange $constant_pins 0 2]"
+}
+report_result [expr {[string trim $setup] eq ""}] sdc_setup $setup_text
 
 # Every endpoint has a setup bound. check_setup also lists the endpoints that a set_max_delay from
 # a port bounds without a clocked start, so only those without any finite slack count.

@@ -251,6 +251,13 @@ says = "FAIL sdc_objects"
 needs = ["build/handoff/lanyard_ntb.v", "build/handoff/lanyard_ntb.spef"]
 
 [[fault]]
+name = "handoff_sdc_open_clock"
+build = "sed -i -f tests/cases/handoff_sdc_open_clock.sed build/handoff/lanyard_ntb.v"
+command = "SDC_MODE=func sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl"
+says = "FAIL sdc_setup"
+needs = ["build/handoff/lanyard_ntb.v", "build/handoff/lanyard_ntb.spef", "build/handoff/lanyard_ntb_func.sdc"]
+
+[[fault]]
 name = "pin_map_stale"
 build = "sed -i 's/^Signal pins by side: west 584/Signal pins by side: west 583/' doc/pin_map.rst"
 command = "make -o build/flow/final.odb -o build/handoff/pin_map.rst handoff-pin-map-check"
