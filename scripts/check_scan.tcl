@@ -28,12 +28,17 @@ read_def $::env(LAYOUT_DEF)
 set block [ord::get_db_block]
 
 # FLOPS
+# Spare flops are on no chain, with SI, SE and the clock tied, so their prefix leaves them out.
+source flow/settings.tcl
 set scan_flops {}
 set plain_flops {}
 set asynchronous_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[$inst findITerm SI] ne "NULL"} {
+    if {[string match $spare_prefix* [$inst getName]]} {
+        incr spare_flops [expr {[$inst findITerm SI] ne "NULL"}]
+    } elseif {[$inst findITerm SI] ne "NULL"} {
         lappend scan_flops $inst
     } elseif {[string match DFFASR* $master]} {
         incr asynchronous_flops
@@ -139,6 +144,7 @@ report_result [expr {[llength $unchained] == 0 && [llength $plain_flops] == 0}] 
     "[dict size $chained] of [llength $scan_flops] scan flops chained, [llength $unchained] left out: [lrange $unchained 0 3];\
      [llength $plain_flops] flops without scan: [lrange $plain_flops 0 3]; $asynchronous_flops reset synchronizer flops stay out"
 
+puts "spare flops left out: $spare_flops"
 puts "scan check: $failures failed"
 if {$failures > 0} {
     exit 1

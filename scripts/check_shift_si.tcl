@@ -57,7 +57,18 @@ read_sdc $sdc
 read_spef $::env(LAYOUT_SPEF)
 
 # SCAN FLOPS
-set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH* || ref_name =~ SDFL*"]
+# Spare flops are on no chain, with SI and the clock tied, so their prefix leaves them out.
+source flow/settings.tcl
+set scan_flops {}
+set spare_flops 0
+foreach cell [get_cells -quiet -filter "ref_name =~ SDFH* || ref_name =~ SDFL*"] {
+    if {[string match $spare_prefix* [get_full_name $cell]]} {
+        incr spare_flops
+    } else {
+        lappend scan_flops $cell
+    }
+}
+puts "spare flops left out: $spare_flops"
 set flop_count [llength $scan_flops]
 if {$flop_count == 0} {
     report_result 0 si_hold_checked "no scan flops in $::env(LAYOUT_DEF)"
