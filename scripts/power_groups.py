@@ -4,7 +4,7 @@
 Reads the power check's instance table (power/instances.tsv) and the activity that it was computed
 with (activity/activity.tcl) in a sign-off output folder, and prints:
 - the instances' power by group (the memories by size, flops, clock tree buffers, clock gates, hold
-  cells and other logic), in mW;
+  cells and other logic, and the spare cells where there are any), in mW;
 - for each cache and window memory and each stall queue regfile, its power, the share of cycles in
   which it is enabled (ce_in high; for a regfile, each port's enable) and the share of cycles in
   which its clock pin rises.
@@ -26,6 +26,13 @@ GROUPS = [
     ("hold cells", lambda name, cell: cell.startswith("HB")),
     ("other logic", lambda name, cell: True),
 ]
+
+
+def spare_prefix(path):
+    match = re.search(r"^set spare_prefix (\S+)", path.read_text(), re.M) if path.is_file() else None
+    if not match:
+        fail(f"no spare_prefix in {path}")
+    return match.group(1)
 
 
 def fail(message):
@@ -77,19 +84,24 @@ def main():
     rows = read_instances(out / "power" / "instances.tsv")
     activity = read_activity(out / "activity" / "activity.tcl")
 
-    totals = {name: [0, 0.0] for name, _ in GROUPS}
+    # Spare flops, gates and their tie cells are left out of the other groups by their prefix.
+    prefix = spare_prefix(Path("flow/settings.tcl"))
+    totals = {name: [0, 0.0] for name, _ in GROUPS + [("spare cells", None)]}
     for name, cell, watts in rows:
         if cell.startswith(("FILLER", "TAPCELL", "DECAP")) and watts == 0.0:
             continue
-        for group, test in GROUPS:
-            if test(name, cell):
-                totals[group][0] += 1
-                totals[group][1] += watts * 1e3
-                break
+        if name.startswith(prefix):
+            group = "spare cells"
+        else:
+            group = next(group for group, test in GROUPS if test(name, cell))
+        totals[group][0] += 1
+        totals[group][1] += watts * 1e3
     print("Instance power by group (mW)")
     print(f"{'group':40s} {'instances':>9s} {'mW':>8s}")
-    for group, _ in GROUPS:
+    for group in [group for group, _ in GROUPS] + ["spare cells"]:
         count, mw = totals[group]
+        if group == "spare cells" and count == 0:
+            continue
         print(f"{group:40s} {count:9d} {mw:8.1f}")
     print(f"{'all instances':40s} {sum(c for c, _ in totals.values()):9d} {sum(m for _, m in totals.values()):8.1f}")
 
