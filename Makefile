@@ -101,7 +101,7 @@ $(FLOW_DIR)/4_pdn.key: $(FLOW_DIR)/3_scan.odb flow/pdn.tcl $(SETTINGS) FORCE
 $(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/4_pdn.key
 	$(call run_stage,4_pdn,pdn)
 
-$(FLOW_DIR)/5_place.key: $(FLOW_DIR)/4_pdn.odb flow/place.tcl $(SETTINGS) $(FLOW_CONSTRAINTS) FORCE
+$(FLOW_DIR)/5_place.key: $(FLOW_DIR)/4_pdn.odb flow/place.tcl flow/report.tcl $(SETTINGS) $(FLOW_CONSTRAINTS) FORCE
 	$(write_key)
 
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/5_place.key

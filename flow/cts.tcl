@@ -370,7 +370,7 @@ dict set figures macro_lead_route_estimate_fast [format %.1f $lead]
 dict set figures macro_lead_route_estimate_least_fast [format %.1f $least]
 dict set figures clock_delay_cells $delay_cells
 dict set figures hold_cells $hold_cells
-write_summary 5_cts $figures
+write_summary 5_cts [dict merge $figures [spare_figures]]
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/reports/cts_paths.txt
 memory_clock_report $build/reports/memory_clock_cts.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 1 > $build/reports/cts_hold_paths.txt

@@ -77,6 +77,6 @@ set figures [clock_figures]
 dict set figures eco_cells $changed
 dict set figures router_violations $violations
 dict set figures unrouted_nets [llength $unrouted]
-write_summary 6_eco $figures
+write_summary 6_eco [dict merge $figures [spare_figures]]
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/reports/eco_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 1 > $build/reports/eco_hold_paths.txt

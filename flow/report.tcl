@@ -305,3 +305,44 @@ proc memory_clock_report {path} {
   }
   close $file
 }
+
+# SPARE CELLS
+# The short name of a spare cell's kind in instance names, such as nand2 for NAND2x1.
+proc spare_kind {master} {
+  if {[info exists ::spare_tie_cell] && $master eq $::spare_tie_cell} {
+    return tie
+  }
+  regexp {^([A-Z0-9]+?)x} $master -> kind
+  string tolower $kind
+}
+
+# Spare cells and their tie cells by master, found by the name prefix.
+proc spare_counts {} {
+  set counts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::spare_prefix* [$inst getName]]} {
+      dict incr counts [[$inst getMaster] getName]
+    }
+  }
+  return $counts
+}
+
+# The figures of a stage summary: spare cells without their tie cells, the tie cells, and each kind.
+proc spare_figures {} {
+  set counts [spare_counts]
+  set masters [lsort [dict keys $counts]]
+  if {[info exists ::spare_cluster]} {
+    set masters [lsort -unique [concat $masters [dict keys $::spare_cluster]]]
+  }
+  set figures [dict create spare_cells 0 spare_tie_cells 0]
+  foreach master $masters {
+    set count [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+    if {[info exists ::spare_tie_cell] && $master eq $::spare_tie_cell} {
+      dict set figures spare_tie_cells $count
+    } else {
+      dict incr figures spare_cells $count
+      dict set figures spare_[spare_kind $master] $count
+    }
+  }
+  return $figures
+}

@@ -96,7 +96,7 @@ set figures [clock_figures]
 dict set figures router_violations $violations
 dict set figures unrouted_nets [llength $unrouted]
 dict set figures antenna_nets $antennas
-write_summary 6_route $figures
+write_summary 6_route [dict merge $figures [spare_figures]]
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/reports/route_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 1 > $build/reports/route_hold_paths.txt
 memory_clock_report $build/reports/memory_clock_route.txt
