@@ -121,13 +121,36 @@ set decap_share [expr {$fill_area > 0 ? 100.0 * $decap_area / $fill_area : 0.0}]
 puts $fill_report [format "decap cells %d, %.1f um2, %.1f%% of the %.1f um2 of filled sites" $decap_cells $decap_area $decap_share $fill_area]
 close $fill_report
 
+# SPARE CELLS
+# Every spare cell and tie cell that placement put in is still there, kind by kind.
+set record $build/reports/spares_placed.txt
+set placed [dict create]
+if {[file exists $record]} {
+  set file [open $record]
+  while {[gets $file line] >= 0} {
+    lassign $line master count
+    dict set placed $master $count
+  }
+  close $file
+} else {
+  lappend faults [list spares record "no record of the spare cells that placement put in ($record)"]
+}
+set counts [spare_counts]
+foreach master [lsort -unique [concat [dict keys $placed] [dict keys $counts]]] {
+  set before [expr {[dict exists $placed $master] ? [dict get $placed $master] : 0}]
+  set now [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+  if {$now != $before} {
+    lappend faults [list spares $master "$now spare cells $master, of $before put in at placement"]
+  }
+}
+
 # SLACK
 set figures [clock_figures]
 dict set figures loose_supply_pins $loose
 dict set figures decap_cells $decap_cells
 dict set figures decap_area [format %.0f $decap_area]
 dict set figures fill_area [format %.0f $fill_area]
-write_summary final $figures
+write_summary final [dict merge $figures [spare_figures]]
 foreach mode $timing_modes {
   foreach corner {slow fast} side {max min} word {setup hold} {
     set scene [timing_scene $mode $corner]
