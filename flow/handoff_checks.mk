@@ -3,6 +3,7 @@
 # layout, the interface specification and the bench, and make handoff fails when one fails. The
 # scan description is checked by the scan shift simulation, which reads it.
 .PHONY: handoff-lef-check handoff-bist-check handoff-pin-map-check pin-map handoff-feed-points-check feed-points
+.PHONY: handoff-spare-inventory-check spare-inventory
 handoff: handoff-lef-check handoff-bist-check handoff-pin-map-check handoff-feed-points-check scanshift
 
 scanshift: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_scan.txt
@@ -52,3 +53,24 @@ feed-points: $(HANDOFF_DIR)/feed_points.toml
 handoff-feed-points-check: $(HANDOFF_DIR)/feed_points.toml
 	@if cmp -s $< $(FEED_POINTS); then echo "PASS feed_points: $(FEED_POINTS) is the final layout's"; \
 	else diff $< $(FEED_POINTS) | head -10; echo "FAIL feed_points: $(FEED_POINTS) differs from the final layout's, run make feed-points"; exit 1; fi
+
+# SPARE CELLS
+# The integration notes include the spare inventory, a generated file; make spare-inventory writes
+# it again from the final layout, and make handoff fails while the committed inventory differs
+# from the layout's. Release 1.2's layout has no spare cells, so only release 1.3 checks it.
+$(HANDOFF_DIR)/spare_inventory.rst: $(FLOW_DIR)/final.odb scripts/spare_inventory.tcl flow/report.tcl $(SETTINGS)
+	@mkdir -p $(HANDOFF_LOG_DIR)
+	SPARE_INVENTORY=$@ $(LAYOUT) scripts/spare_inventory.tcl > $(HANDOFF_LOG_DIR)/spare_inventory.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOG_DIR)/spare_inventory.log; rm -f $@; exit 1; }
+	@grep '^spare inventory' $(HANDOFF_LOG_DIR)/spare_inventory.log
+
+spare-inventory: $(HANDOFF_DIR)/spare_inventory.rst
+	cp $< doc/spare_inventory.rst
+
+handoff-spare-inventory-check: $(HANDOFF_DIR)/spare_inventory.rst
+	@if cmp -s $< doc/spare_inventory.rst; then echo "PASS spare_inventory: doc/spare_inventory.rst is the final layout's"; \
+	else diff $< doc/spare_inventory.rst | head -10; echo "FAIL spare_inventory: doc/spare_inventory.rst differs from the final layout's, run make BASE=1.3 spare-inventory"; exit 1; fi
+
+ifeq ($(BASE),1.3)
+handoff: handoff-spare-inventory-check
+endif
