@@ -189,5 +189,35 @@ whole-power:
 	signoff run signoff/$(TOP).toml $(SIGNOFF_VARS) -D power_window=whole --only power -j 4 --out build/whole_power
 	python3 scripts/power_groups.py build/whole_power
 
+# Further draws of the sampled DRC windows, a folder each, and the share of the die that they reach
+# together. The draw favours windows with more signal wires, so the sparse rows are reached least.
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+DRC_DRAWS_DIR := build/drc_draws
+.PHONY: drc-draws drc-draws-fault
+
+drc-draws:
+	@mkdir -p $(DRC_DRAWS_DIR)
+	status=0; \
+	for seed in $(DRC_SEEDS); do \
+	  /usr/bin/time -f "drc draw $$seed: %e s, %M kB" -o $(DRC_DRAWS_DIR)/$$seed.time \
+	    signoff run signoff/$(TOP).toml $(SIGNOFF_VARS) --only drc --seed $$seed -j 4 --out $(DRC_DRAWS_DIR)/$$seed || status=1; \
+	  cat $(DRC_DRAWS_DIR)/$$seed.time; \
+	done; \
+	python3 scripts/drc_draws.py $(addprefix $(DRC_DRAWS_DIR)/,$(DRC_SEEDS)) || status=1; \
+	exit $$status
+
+# The summary must fail on each bad draw of tests/cases: a failed drc check, a broken marker line
+# and a missing window file.
+DRC_DRAWS_FAULTS := failed:'drc fail' broken_line:'unreadable marker line' missing_window:'no window file'
+
+drc-draws-fault:
+	@mkdir -p build/drc_draws_fault
+	@for fault in $(DRC_DRAWS_FAULTS); do \
+	  name=$${fault%%:*}; says=$${fault#*:}; log=build/drc_draws_fault/$$name.log; \
+	  python3 scripts/drc_draws.py tests/cases/drc_draw_$$name > $$log; status=$$?; \
+	  cat $$log; echo "exit code $$status"; \
+	  test $$status -eq 1 && grep -q "$$says" $$log || { echo "$$name: not failed as expected"; exit 1; }; \
+	done
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
