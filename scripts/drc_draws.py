@@ -109,16 +109,16 @@ def read_draw(folder):
     markers_path = folder / "drc" / "violations.txt"
     if not markers_path.is_file():
         raise ValueError(f"no markers {markers_path}")
-    markers = 0
+    boxes = []
     for number, line in enumerate(markers_path.read_text().splitlines(), 1):
         words = line.split()
         try:
             if len(words) != 5:
                 raise ValueError
-            [float(word) for word in words[1:]]
+            boxes.append([float(word) for word in words[1:]])
         except ValueError:
             raise ValueError(f"{markers_path}:{number}: unreadable marker line: {line!r}")
-        markers += 1
+    markers = len(boxes)
     if markers != sum(figures.values()):
         raise ValueError(f"{markers_path}: {markers} markers, the report counts {sum(figures.values())}")
 
@@ -137,6 +137,21 @@ def read_draw(folder):
         raise ValueError(f"{folder / 'drc'}: more window files than the {checked} in the report")
     if len(set(windows)) != checked:
         raise ValueError(f"{folder}: {checked - len(set(windows))} windows found twice")
+
+    # Markers outside the windows found
+    # The check keeps only markers that touch their window, so each must touch one found here.
+    if markers:
+        found = np.zeros((len(xs) - 1, len(ys) - 1), dtype=bool)
+        found[tuple(np.array(sorted(windows)).T)] = True
+        boxes = np.array(boxes)
+        first_column = np.clip(np.searchsorted(xs[1:], boxes[:, 0]), 0, len(xs) - 2)
+        last_column = np.clip(np.searchsorted(xs[:-1], boxes[:, 2], side="right") - 1, 0, len(xs) - 2)
+        first_row = np.clip(np.searchsorted(ys[1:], boxes[:, 1]), 0, len(ys) - 2)
+        last_row = np.clip(np.searchsorted(ys[:-1], boxes[:, 3], side="right") - 1, 0, len(ys) - 2)
+        inside = (found[first_column, first_row] | found[last_column, first_row]
+                  | found[first_column, last_row] | found[last_column, last_row])
+        if not inside.all():
+            raise ValueError(f"{markers_path}: {np.count_nonzero(~inside)} markers touch no window found in the cuts")
     draw.update(markers=markers, windows=set(windows), total=total, xs=xs, ys=ys)
     return draw
 
