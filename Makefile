@@ -8,12 +8,7 @@ TOP := lanyard_ntb
 # Release 1.1's is the default; make OUTLINE=1.0 builds release 1.0's outline again.
 OUTLINE ?= 1.1
 export OUTLINE
-# Release 1.3 lays spare cells and decap fill into release 1.2's layout (flow/base_1.3.tcl).
-# Release 1.2's base layers stay the default until release 1.3 is signed off; make BASE=1.3 builds
-# the new layout.
-BASE ?= 1.2
-export BASE
-SETTINGS := flow/settings.tcl flow/outline_$(OUTLINE).tcl flow/base_$(BASE).tcl
+SETTINGS := flow/settings.tcl flow/outline_$(OUTLINE).tcl
 # The sign-off command takes the outline as a variable of its configuration.
 SIGNOFF_VARS := -D outline=$(OUTLINE)
 SYNTH_DIR := build/synth

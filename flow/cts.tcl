@@ -44,10 +44,8 @@ foreach inst [$block getInsts] {
 # centre, where the tree starts. Branches behind clock gates are balanced against the rest.
 # Left to pick its cells, the tree builder took them from the SLVT and LVT libraries on release
 # 1.1's layout and from the RVT library on release 1.2's, whose tree came out two levels deeper and
-# about 100 ps later. Where the settings name a library, both trees take their cells from it.
-if {$clock_tree_library ne ""} {
-  set_cts_config -library $clock_tree_library
-}
+# about 100 ps later, so both trees take their cells from the library that the settings name.
+set_cts_config -library $clock_tree_library
 clock_tree_synthesis
 set clock_port_net [[$block findBTerm clk] getNet]
 set flop_root [lindex [$clock_port_net getITerms] 0]

@@ -23,8 +23,7 @@ puts [format "routed: setup %.1f ps at SS, hold %.1f ps at FF, worst of every mo
 
 # REPAIR
 # Setup and hold misses left after routing are repaired on the extracted wires. The fill makes
-# way, the changed cells are legalized, the fill goes back (ahead of routing where it holds decap
-# cells, as in the route stage), and the changed nets are routed again around the rest.
+# way, the changed cells are legalized, the fill goes back ahead of routing, as in the route stage, and the changed nets are routed again around the rest.
 set changed 0
 set violations 0
 if {$setup < 0.0 || $hold < $eco_hold_margin} {
@@ -34,17 +33,11 @@ if {$setup < 0.0 || $hold < $eco_hold_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
   detailed_placement
-  if {$fill_before_route} {
-    filler_placement $fill_cells
-    global_connect
-  }
+  filler_placement $fill_cells
+  global_connect
   global_route -end_incremental
   set changed [expr {[logic_cells] - $before}]
   detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
-  if {!$fill_before_route} {
-    filler_placement $fill_cells
-    global_connect
-  }
   check_placement
   set violations [router_violations $build/reports/eco_drc.rpt]
 }

@@ -57,9 +57,7 @@ handoff-feed-points-check: $(HANDOFF_DIR)/feed_points.toml
 # SPARE CELLS
 # The integration notes include the spare inventory, a generated file; make spare-inventory writes
 # it again from the final layout, and make handoff fails while the committed inventory differs
-# from the layout's. Release 1.2's layout has no spare cells, so only release 1.3 has these
-# targets, and without BASE=1.3 they stop at once rather than build release 1.2's layout first.
-ifeq ($(BASE),1.3)
+# from the layout's.
 handoff: handoff-spare-inventory-check
 
 $(HANDOFF_DIR)/spare_inventory.rst: $(FLOW_DIR)/final.odb scripts/spare_inventory.tcl flow/report.tcl $(SETTINGS)
@@ -73,8 +71,4 @@ spare-inventory: $(HANDOFF_DIR)/spare_inventory.rst
 
 handoff-spare-inventory-check: $(HANDOFF_DIR)/spare_inventory.rst
 	@if cmp -s $< doc/spare_inventory.rst; then echo "PASS spare_inventory: doc/spare_inventory.rst is the final layout's"; \
-	else diff $< doc/spare_inventory.rst | head -10; echo "FAIL spare_inventory: doc/spare_inventory.rst differs from the final layout's, run make BASE=1.3 spare-inventory"; exit 1; fi
-else
-spare-inventory handoff-spare-inventory-check:
-	@echo "$@ reads release 1.3's layout: run make BASE=1.3 $@"; exit 1
-endif
+	else diff $< doc/spare_inventory.rst | head -10; echo "FAIL spare_inventory: doc/spare_inventory.rst differs from the final layout's, run make spare-inventory"; exit 1; fi

@@ -117,63 +117,61 @@ puts "scan: $flop_count flops in $scan_chain_count chains"
 # builder never takes it as a sink. Repair would resize or remove the unloaded cells, so the spare
 # cells, the tie cells and their nets are kept as they are.
 set spare_record [open $build/reports/spares_placed.txt w]
-if {$spare_cells} {
-  set core [$block getCoreArea]
-  set pitch [ord::microns_to_dbu $spare_pitch]
-  set bins [dict create]
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match TAPCELL* [$master getName]]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [$box xCenter]
-    set y [$box yCenter]
-    set key [list [expr {($y - [$core yMin]) / $pitch}] [expr {($x - [$core xMin]) / $pitch}]]
-    if {![dict exists $bins $key]} {
-      dict set bins $key {0 0 0}
-    }
-    lassign [dict get $bins $key] count x_sum y_sum
-    dict set bins $key [list [incr count] [expr {$x_sum + $x}] [expr {$y_sum + $y}]]
+set core [$block getCoreArea]
+set pitch [ord::microns_to_dbu $spare_pitch]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match TAPCELL* [$master getName]]} {
+    continue
   }
-
-  set cluster 0
-  set kept {}
-  foreach key [lsort -index 1 -integer [lsort -index 0 -integer [dict keys $bins]]] {
-    lassign [dict get $bins $key] count x_sum y_sum
-    if {$count < $spare_bin_least} {
-      continue
-    }
-    set x [expr {$x_sum / $count}]
-    set y [expr {$y_sum / $count}]
-    set tie_index 0
-    foreach {master_name number} $spare_cluster {
-      set master [[ord::get_db] findMaster $master_name]
-      set kind [spare_kind $master_name]
-      for {set index 0} {$index < $number} {incr index} {
-        set spare [odb::dbInst_create $block $master ${spare_prefix}c${cluster}_${kind}_$index]
-        set tie [odb::dbInst_create $block [[ord::get_db] findMaster $spare_tie_cell] ${spare_prefix}c${cluster}_tie_$tie_index]
-        set net [odb::dbNet_create $block ${spare_prefix}c${cluster}_tied_$tie_index]
-        [$tie findITerm L] connect $net
-        foreach iterm [$spare getITerms] {
-          if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            $iterm connect $net
-          }
-        }
-        foreach inst [list $spare $tie] {
-          $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
-          $inst setPlacementStatus PLACED
-          lappend kept [$inst getName]
-        }
-        lappend kept [$net getName]
-        incr tie_index
-      }
-    }
-    incr cluster
+  set box [$inst getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  set key [list [expr {($y - [$core yMin]) / $pitch}] [expr {($x - [$core xMin]) / $pitch}]]
+  if {![dict exists $bins $key]} {
+    dict set bins $key {0 0 0}
   }
-  set_dont_touch $kept
-  puts "spare cells: $cluster clusters at a pitch of $spare_pitch um"
+  lassign [dict get $bins $key] count x_sum y_sum
+  dict set bins $key [list [incr count] [expr {$x_sum + $x}] [expr {$y_sum + $y}]]
 }
+
+set cluster 0
+set kept {}
+foreach key [lsort -index 1 -integer [lsort -index 0 -integer [dict keys $bins]]] {
+  lassign [dict get $bins $key] count x_sum y_sum
+  if {$count < $spare_bin_least} {
+    continue
+  }
+  set x [expr {$x_sum / $count}]
+  set y [expr {$y_sum / $count}]
+  set tie_index 0
+  foreach {master_name number} $spare_cluster {
+    set master [[ord::get_db] findMaster $master_name]
+    set kind [spare_kind $master_name]
+    for {set index 0} {$index < $number} {incr index} {
+      set spare [odb::dbInst_create $block $master ${spare_prefix}c${cluster}_${kind}_$index]
+      set tie [odb::dbInst_create $block [[ord::get_db] findMaster $spare_tie_cell] ${spare_prefix}c${cluster}_tie_$tie_index]
+      set net [odb::dbNet_create $block ${spare_prefix}c${cluster}_tied_$tie_index]
+      [$tie findITerm L] connect $net
+      foreach iterm [$spare getITerms] {
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          $iterm connect $net
+        }
+      }
+      foreach inst [list $spare $tie] {
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        lappend kept [$inst getName]
+      }
+      lappend kept [$net getName]
+      incr tie_index
+    }
+  }
+  incr cluster
+}
+set_dont_touch $kept
+puts "spare cells: $cluster clusters at a pitch of $spare_pitch um"
 set counts [spare_counts]
 foreach master [lsort [dict keys $counts]] {
   puts $spare_record "$master [dict get $counts $master]"

@@ -55,22 +55,14 @@ if {$antennas > 0} {
 }
 
 # FILL
-# Decap cells carry metal of their own, which the router must see, so where the base layers hold
-# them the fill goes in ahead of detailed routing, the widest cells first.
-if {$fill_before_route} {
-  filler_placement $fill_cells
-  global_connect
-  check_placement
-}
+# Decap cells carry metal of their own, which the router must see, so the fill goes in ahead of
+# detailed routing, the widest cells first.
+filler_placement $fill_cells
+global_connect
+check_placement
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
-
-if {!$fill_before_route} {
-  filler_placement $fill_cells
-  global_connect
-  check_placement
-}
 
 # REPORT
 # The database and DEF are written ahead of the extraction, which drops the router's patches.
