@@ -6,7 +6,8 @@ part in it. They worked concrete cases through it and reported only faults they 
 second reading of the plan added five cases (R2-1 to R2-5). The clock gates of the stall queue
 regfiles and the grid changes made at RTL freeze had a review of their own (R3-1 to R3-5), and so
 had the area recovery of release 1.1 before its work began (AR-1 to AR-5), and the power recovery
-of release 1.2, the memory clock gates, before its work began (PR-1 to PR-4). Each row gives the
+of release 1.2, the memory clock gates, before its work began (PR-1 to PR-4), and release 1.3's
+spare cells, decap fill and port setup recovery (ER-1 to ER-10). Each row gives the
 failing case, its severity, the fix now in the plan or the interface specification, and the test or run that covers
 it. Bench tests are runs of the testbench (``+test=NAME``) and the case label inside that run.
 
@@ -256,3 +257,79 @@ it. Bench tests are runs of the testbench (``+test=NAME``) and the case label in
      - the power check's instance table and each window memory's enabled share over the burst and
        the whole workload (r16: window memory 0 enabled in 55.4% of the whole workload's cycles,
        against 100% in release 1.1)
+   * - ER-1
+     - A spare flop's clock pin is tied, so it has no arrival and the timer gives a figure above
+       1e29. With every register clock pin in the flow's flop list, one spare makes the core mean at
+       the test clock mux loop about 4e24 ps, the loop never settles, and the latency, skew and
+       port spread figures are meaningless.
+     - serious
+     - Every flop list of the flow leaves the spares out by their prefix (``spare_``). The first
+       trial with spares kept release 1.2's tree and was held to its mux offset, latency and skew
+       before the port setup item was judged.
+     - the clock figures at the tree and the final layout; the first trial in r18
+   * - ER-2
+     - The hand-off constraint check fails on every line of ``check_setup -no_clock``, which lists
+       the tied clock pins, and the scan description writer takes every SDFH cell as a scan flop
+       and stops on flops on no chain, so the hand-off and CI's scan shift fail.
+     - serious
+     - The constraint check counts constant register clock pins apart and still fails on an
+       unconnected one (bad input ``handoff_sdc_open_clock``); the scan writer, the scan shift's
+       flop list, the scan check and the shift scan input check leave the prefix out; the
+       integration notes give the number of spare flops that the chip's unclocked register check
+       will list.
+     - ``make handoff`` and the scan shift simulation; the fault ``handoff_sdc_open_clock``
+   * - ER-3
+     - Fill after detailed routing, and around the ECO stage's own routing, leaves the decap cells'
+       inner M1 unseen by the router, so the sign-off routing check and LVS find spacing faults
+       and shorts.
+     - serious
+     - Decap and fill go in after the last detailed placement and ahead of detailed routing, in the
+       route and ECO stages alike.
+     - sign-off ``routing``, ``lvs`` and ``drc`` on the layout with decap (r19)
+   * - ER-4
+     - The nearest leaf to a spare flop may lie behind one of the clock gates (the register block's
+       capture, staging and holding registers, each PTT entry's registers), where a new control
+       bit would be clocked only while that gate is open.
+     - serious
+     - A used spare flop takes its clock from the nearest leaf with no gate between it and the
+       clock port, or from a leaf of the gate whose enable the change needs; the inventory gives
+       each cluster's nearest free-running leaf and its distance, which bounds the cluster pitch.
+     - the spare inventory in the integration notes; the plan (Metal-only changes)
+   * - ER-5
+     - The kit's fill list names the fillers ahead of the decap cells.
+     - minor
+     - The flow's fill list holds the decap cells first, widest first, then the fillers.
+     - none needed
+   * - ER-6
+     - The reset X check reads only the RTL, so it says nothing of the spares in the netlist.
+     - minor
+     - The netlist simulations and the scan shift simulation run with the spares in the netlist.
+     - sign-off ``gatesim``; the scan shift simulation (r19)
+   * - ER-7
+     - Decap cells have no Liberty view and the netlist leaves them out, so the power check does
+       not see them, and their leakage is not measured.
+     - minor
+     - The integration notes say that the decap cells' leakage and capacitance are not judged.
+       The spare and tie cells are in the netlist, and the power check's instance table gives
+       their power.
+     - the power check's instance table (r19)
+   * - ER-8
+     - The DRC draw favours windows with more signal wires, so further draws mostly repeat the
+       dense windows and reach the sparse rows, where most decap cells stand, least.
+     - minor
+     - The union of the draws' windows is counted from their own files, and its share and the
+       bias are stated.
+     - the DRC draws' record (r19)
+   * - ER-9
+     - The tree-only trial of run r16 removed 51 of the 179 extra leaf buffers and the eighth
+       level, with the skew still at 29 ps, so it does not show that the gates' place plays no part.
+     - minor
+     - The gates' place explains part at most; the cause was looked for on release 1.2's placed
+       layout with the tree builder's settings one at a time.
+     - the port setup item's record (r18)
+   * - ER-10
+     - The spare kinds had no hold cell, while hold at FF binds and a used spare flop sits on
+       another leaf than its data source.
+     - minor
+     - Each cluster holds two HB1xp67 and two HB3xp67.
+     - the spare inventory

@@ -261,6 +261,36 @@ alone, without the Liberty views' clock pin energy on top (``make spec-reading``
 burst gives 146.7 mW and a drop of 1.03% on VDD and 0.93% on VSS (release 1.0: 149.3 mW, 1.30% /
 1.31%). The whole workload's power is measured, not signed off.
 
+Spare cells and decap fill
+--------------------------
+
+From release 1.3 the base layers hold spare cells and decap fill, so that a later functional fix
+can be made in the metal layers alone (plan, Metal-only changes). Nothing of this shows at the
+ports or in the timing views.
+
+- 1,200 spare cells stand in 40 clusters among the logic, one for each 28 um square of the core
+  that holds logic. Their names, and those of their 1,200 tie cells, begin with ``spare_``. Every
+  spare input is tied low through a ``TIELOx1`` of its own and every spare output is open.
+- The 120 spare flops (``SDFHx1``) have their clock pins tied, so they are on no scan chain and not
+  in the scan description. The chip's own check for registers without a clock will list these 120
+  clock pins. The block's hand-off constraint check counts them apart as constant register clock
+  pins, in every mode, and still fails on a register clock pin that is neither clocked nor
+  constant.
+- The hand-off netlist holds the spare and tie cells. Their leakage is in the power figures below.
+- The empty sites hold 49,360 decap cells (DECAPx10 down to DECAPx1, 8,967 um2, 90.4% of
+  the filled sites) and fillers in the rest. The kit gives the decap cells no Liberty view, and the
+  netlist leaves them out like the fillers, so their leakage and their capacitance are in none of
+  the block's figures. The step in supply current from idle to the miss burst (Memory clock gates)
+  is still not judged by the block's static analysis.
+
+The inventory is generated from the final layout by ``scripts/spare_inventory.tcl``
+(``make spare-inventory``), and ``make handoff`` fails while it differs from the final layout's.
+A change picks its cells from the nearest cluster, and connects a used spare flop's clock to the
+cluster's nearest free-running leaf, which has no clock gate between it and ``clk``, unless the
+change needs a gated clock.
+
+.. include:: spare_inventory.rst
+
 What rests on estimates
 -----------------------
 
@@ -269,6 +299,8 @@ What rests on estimates
   sign-off slack carry that estimate.
 - The SRAM macros are black boxes in DRC and LVS: the kit has no layout for them, so the GDS holds
   empty cells at their places and only their abstracts' pins and obstructions are checked.
+- The decap cells have no Liberty view, so their leakage and capacitance are in no power or drop
+  figure, and the step from idle to the burst is not judged.
 - The sign-off DRC reads 149 of the die's 744 windows, as the command samples them, not the whole
   die; which of them cross the stall queue regfiles' M5 macro grids was not established.
 - Macro power is the specification's figure plus the views' clock pin energy, the more

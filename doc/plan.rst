@@ -227,6 +227,12 @@ Clocks, resets and test
   Hanging the macro clock pins on leaves of the register tree failed: the pins of the 84 um and 42 um
   macros lie a long wire from the nearest row, and fifty such loads overloaded the tree near its
   root.
+- Both trees take their buffers from the SLVT library. The input delays count from the mean
+  arrival at the registers, and the timer derates that launch and the port register's capture over
+  their whole length with no reconvergence credit, so each picosecond of latency costs about 0.1 ps
+  of setup at every port register. Left to pick, the tree builder took RVT buffers on release 1.2's
+  layout, and its flops' tree was two levels deeper and about 100 ps later than release 1.1's SLVT
+  tree, which took 12.7 ps of setup at the fabric inputs (run r18).
 - Each port of a stall queue regfile is clocked through a clock gate enabled by the registered read
   or write enable that goes to the macro in the same cycle. The queue is idle while the pipeline
   hits, and its two ports clocked every cycle took 8 mW per regfile in the power run, five times
@@ -432,6 +438,88 @@ hold margin at FF in every mode.
 - Repair aims above it: 12 ps on placement and global routes, where detailed routing still takes
   up to 9 ps away, and 11.5 ps on the extracted wires, since the flow's timing read shift hold up
   to 1.2 ps above the sign-off timing on r09.
+
+Metal-only changes
+------------------
+
+Release 1.3 lays down base layers that later metal-only changes use: spare cells among the logic
+and decap cells in the empty sites. A change after tape-out may then touch V1 to M7, the block's own
+routing layers, and keeps every device, the outline, the pins and the M7 supply straps. M8 and M9
+belong to the chip grid and are never touched.
+
+Spare cells
+~~~~~~~~~~~
+
+We size the spares from the changes that this block can be expected to need after tape-out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - what it takes
+   * - a control bit or a field bit added in the register block or a direction's registers
+     - a flop, two AO22 and an inverter as its load mux, and a NAND2 or NOR2 into the read data
+   * - a changed condition in a pipeline stage's control
+     - a flop and two to four gates (NAND2, NOR2, AOI21, OAI21, inverters)
+   * - an enable inverted, qualified or gated
+     - an inverter, or a NAND2 or NOR2 with an inverter
+   * - a counter's increment condition changed
+     - an AOI or OAI gate and an XOR2
+   * - a new net longer than a cluster's reach, or a new flop on another leaf than its data
+     - a BUFx4, and HB1xp67 or HB3xp67 hold buffers, since hold at FF binds
+
+A cluster covers two field bits, a changed condition, an enable and a counter condition at once:
+3 flops (SDFHx1, the design's own type), 4 AO22x1, 4 INVx1, 3 NAND2x1, 3 NOR2x1, 2 AOI21x1,
+2 OAI21x1, 1 AOI22x1, 1 OAI22x1, 2 XOR2x2, 1 BUFx4 and 2 each of HB1xp67 and HB3xp67, 30 cells, all
+RVT. The customary share is 1 to 2% of the placed cells.
+
+- Reach. A spare's new net should need no repeater at 1.5 GHz. At SS an INVx1 (6.4 ps/fF) on the
+  flow's signal wire (32.3 ohm/um, 0.173 fF/um) takes 1.11 ps/um plus 0.0028 ps/um2, so 28 um costs
+  33 ps, 5% of the 666.7 ps period, with a slew far under the library's limit. The clusters
+  therefore stand one in each 28 um square of the core that holds logic, at the centroid of its
+  logic cells. Port buffers at the die's edge lie farthest from a cluster; the spare inventory
+  gives the greatest distances.
+- Regions. ``flow/place.tcl`` finds them by query after global placement: it bins the core into
+  28 um squares and counts the placed logic cells in each, and every square with 50 or more gets a
+  cluster. The spares go in after the scan chains are stitched and before the clock tree and
+  repair, and are legalized with the design.
+- Ties. Every spare input, a spare flop's D, SI, SE and CLK included, is tied through a TIELOx1
+  of its own, which a metal change can leave or cut; every output is open. The spares, their tie
+  cells and tie nets carry ``dont_touch``, so repair, resizing and the ECO stage keep them, and every
+  stage summary counts them. All their names begin with ``spare_``.
+- Clock. A spare flop's clock pin is tied, so the tree builder never sees it, the scan chains leave
+  it out and the timer gives it no arrival. Every flop list of the flow and of the hand-off leaves
+  the spares out by their prefix. A change that uses a spare flop connects its clock to the nearest
+  leaf of the flops' tree that has no clock gate between it and the clock port, or to a leaf of the
+  gate whose enable the change needs. The register block's capture, staging and holding registers
+  and each PTT entry's registers sit behind gates, so their leaves serve only changes under the
+  same enable. The spare inventory (integration notes) gives each cluster's nearest free-running
+  leaf and its distance.
+
+Decap fill
+~~~~~~~~~~
+
+The empty sites are filled with the kit's decap cells, DECAPx10 down to DECAPx1, widest first, and
+what is left with fillers. A decap cell carries metal of its own (DECAPx10 has inner M1 0.04 um
+from its edges), so the fill goes in after the last detailed placement and ahead of detailed
+routing, in the route stage and again in the ECO stage, which takes it out for its own repair and
+puts it back before it routes. The kit gives the decap cells no Liberty view and the netlist leaves
+them out, so the power and drop analyses do not see their leakage or their capacitance, and the
+supply step from idle to the miss burst is still not judged.
+
+Making a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The RTL change goes in as a patch in ``eco/``, which make applies to a copy, and the frozen RTL
+  and scripts stay as they are, so that make still rebuilds the released database.
+- The change is mapped by hand onto spares of the nearest cluster (the spare inventory), and written
+  as a script on the released database: lift ``dont_touch`` from the spares that it uses,
+  disconnect their inputs from their tie cells, connect them and their outputs, connect a used spare flop's clock as above, add hold buffers from the
+  cluster where the hold check at FF asks for them, then route the changed nets again with
+  everything else in place.
+- The patched netlist is proved equal to the patched RTL by the equivalence check, and the change
+  gets a sign-off configuration of its own with the same limits, a ``[frozen]`` table that keeps
+  every layer below V1 and the placement of every cell, and its own targets.
 
 Size
 ----
