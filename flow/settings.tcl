@@ -143,5 +143,9 @@ set antenna_margin 10               ;# percent
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ECO
-set eco_hold_margin 11.5            ;# ps at FF, on the extracted wires
+# A port input's hold check launches from the register that the constraints take as the mean
+# arrival, and the flow, the sign-off and the own checks each pick their own. On release 1.3's
+# first candidate the own check read the fabric ATS inputs 4.2 ps worse than the flow (run r18),
+# so the ECO repairs hold to 15.5 ps in the flow's timing, to keep 10 ps in every reading.
+set eco_hold_margin 15.5            ;# ps at FF, on the extracted wires
 set eco_setup_margin 15.0           ;# ps at SS, kept on the paths that hold repair lengthens, for the wires that it reroutes
