@@ -191,6 +191,18 @@ it ran. Each run that decided something has a record beside this table.
      - 0
      - 0
      - 100,313, 16,918
+   * - r18
+     - e0e59aa to 47caf47
+     - release 1.3's base layers: the clock tree trials on release 1.2's placement, the first trial
+       with spares, the candidate with spares, decap and SLVT trees (whole sign-off: hold margin
+       9.6 ps in the own check, faults)
+     - +27.6 (candidate, sign-off)
+     - 0
+     - +11.6 (candidate, sign-off)
+     - 0
+     - 0
+     - 0
+     - 101,085, 16,920 (candidate)
 
 ``layout.png`` is the flow's ``build/flow/final.png`` of r17, reduced three times by
 ``scripts/shrink_picture.py``. ``signoff.csv`` holds the figures that r17 recorded with
