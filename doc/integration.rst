@@ -37,16 +37,17 @@ Power
   ``VSS`` at y = 20.8 + 25.6k um (k = 0 to 11) in the block's coordinates. That gives twelve M8 rows
   of each rail over the block's 28 M7 straps of that rail, 336 feed points a rail. The chip grid
   must put its M8 straps there. Elsewhere, or coarser, the drop inside the block rises.
-- The pitch and offsets follow the outline, which release 1.2 keeps with the same grid. In release
+- The pitch and offsets follow the outline, which releases 1.2 and 1.3 keep with the same grid. In release
   1.1 the worst drop lay beside the lower end of the f2h stall queue column (y = 88.7 um) and
   beside the upper end of the h2f column (y = 217.2 um), and
   the rows stand a ``VDD`` strap 4 um from each and a ``VSS`` strap within 9 um. Release 1.0's
   taller die (322.65 um) was analysed with M8 straps every 40 um, ``VDD`` at y = 20 + 40k um and
   ``VSS`` at y = 40 + 40k um. On release 1.1's 305.91 um die that grid leaves seven ``VSS`` rows,
   and at 36 um the nearest ``VSS`` row lay 17 um from the hot spot, where the drop reached 2.53%.
-  With the memories clocked only when accessed, release 1.2's worst drop is 1.15% on ``VDD``, in the
-  f2h stall queue's head buffer (y = 120.2 um), and 1.13% on ``VSS``, at an f2h cache tag memory
-  (run r17); the grid is kept as it is, since the stall queue columns' load is unchanged.
+  With the memories clocked only when accessed, release 1.3's worst drop is 1.31% on ``VDD``, at
+  the write port clock gate of an f2h stall queue regfile (y = 122.3 um), and 1.13% on ``VSS``, at
+  an f2h cache tag memory (run r19); the grid is kept as it is, since the stall queue columns' load
+  is unchanged.
 - Static IR drop adds across the levels. Of the 3% of the supply allowed for each rail, the block
   keeps 2.5% for its own drop from the M8 crossings, and the chip grid's drop down to the M8 straps
   must fit in the remaining 0.5%. The block's measured figures are below (Power and drop).
@@ -93,9 +94,9 @@ Insertion delay and the port registers
 
 The chip's tree must clock the flops at the far end of each port at the block's port registers'
 arrival, since the port budgets count from there. The figures are from the hand-off timing check
-on release 1.2's layout (run r17), all without derates and behind the constraints'
+on release 1.3's layout (run r19), all without derates and behind the constraints'
 driving cell of ``clk`` (``BUFx4``): the models' insertion delay as the models give it, and the arrivals at the block's
-registers in its own timing. The model's insertion agrees with the block's own within 3.4 ps.
+registers in its own timing. The model's insertion agrees with the block's own within 3.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -104,30 +105,31 @@ registers in its own timing. The model's insertion agrees with the block's own w
      - SS (ps)
      - FF (ps)
    * - ``clk`` insertion in the model, earliest to latest
-     - 238.8 to 499.6
-     - 153.6 to 273.3
+     - 219.3 to 452.4
+     - 146.2 to 257.4
    * - ``clk`` at the host port registers (654), mean
-     - 465.9
-     - 248.5
+     - 425.7
+     - 241.6
    * - ``clk`` at the fabric port registers (654), mean
-     - 464.8
-     - 246.8
+     - 425.1
+     - 241.6
    * - ``clk`` at all 25,937 registers, earliest to latest (mean)
-     - 411.5 to 521.1 (465.9)
-     - 218.6 to 283.7 (248.5)
+     - 386.5 to 471.5 (427.0)
+     - 218.9 to 267.0 (241.6)
    * - ``clk`` at the 46 macros, earliest to latest (mean)
-     - 224.1 to 299.8 (256.5)
-     - 143.1 to 184.1 (162.9)
+     - 205.5 to 283.1 (238.8)
+     - 136.0 to 177.7 (154.2)
    * - ``reg_clk`` insertion in the model, earliest to latest
-     - 152.7 to 164.2
-     - 81.9 to 89.1
+     - 119.0 to 126.9
+     - 69.1 to 74.9
    * - ``reg_clk`` at the 84 register port registers, mean
-     - 157.3
-     - 83.6
+     - 122.7
+     - 71.0
 
-Against release 1.1 the port registers' mean arrival is 45 ps later at SS and 10 ps later at FF:
-the flops' tree of release 1.2's layout is one level deeper (run r16). The macros' arrivals are
-their clock pins', behind the memory clock gates.
+Against release 1.2 the port registers' mean arrival is about 40 ps earlier at SS and 7 ps earlier
+at FF, since both trees now take SLVT buffers (run r18). The 120 spare flops have tied clocks and
+are in none of these figures. The macros' arrivals are their clock pins', behind the memory clock
+gates.
 
 The chip balances to the port registers' mean arrival, not to the spread of the core's registers.
 The models carry the insertion delay of ``clk`` as the latency of the clock pin, so a tree built
@@ -138,12 +140,16 @@ Hold margin kept for integration
 
 Every mode holds at least 10 ps at FF in the block's own timing (the plan, Hold margin for
 integration): the models read hold at most a few ps more optimistic than the block itself, and flat
-timing at the top reads hold inside a block up to 6 ps worse than alone. On release 1.2's layout (run r17)
-the worst hold at FF was 13.9 ps in every mode in the project's hold margin check, and 13.8 ps in
-every mode in the sign-off timing, and the models' hold arcs were at most 2.7 ps optimistic at FF
-and 4.5 ps at SS (the hand-off timing check; release 1.1: 3.6 and 5.5 ps). The most optimistic arcs
-at SS are the register port's inputs, whose short paths sit behind the ``reg_clk`` tree. The chip may
-use up to 10 ps of that hold for its own effects at the ports and inside the block.
+timing at the top reads hold inside a block up to 6 ps worse than alone. On release 1.3's layout (run r19)
+the worst hold at FF was 12.8, 12.8 and 12.9 ps in func, bist and shift in the project's hold margin
+check, and 13.0, 13.0 and 12.3 ps in the sign-off timing, and the models' hold arcs were at most
+3.3 ps optimistic at FF and 5.1 ps at SS (the hand-off timing check; release 1.2: 2.7 and 4.5 ps).
+The most optimistic arcs at SS are fabric ATS inputs and the register port's inputs, whose short
+paths sit right behind the ports. A port input's hold check launches from the register that the
+constraints take as the mean arrival, and each timer picks its own, so the block's own readings of
+those paths differ by up to about 4 ps; the layout is repaired to 15.5 ps in its own flow timing so
+that every reading keeps the 10 ps. The chip may use up to 10 ps of that hold for its own effects
+at the ports and inside the block.
 
 The models hold the block's arcs without derates. The chip applies its own cell and net derates to
 them (5% early and late, as the block's constraints do); without derates, the models' output arcs
@@ -159,12 +165,13 @@ the block's pin must cover the chip's clock skew between that flop and the block
 in the chip's own timing with its derates.
 
 The block meets hold against an input that changes at the mean arrival, so every input path carries
-delay: 1,044 hold cells stand behind the input ports in release 1.2 (846 in release 1.1, 1,685
-in release 1.0). This costs setup at SS. In release 1.2's sign-off timing (run r17) the worst setup
-paths are fabric inputs into ``u_f2h.u_ingress.a_header``, at +16.7 ps and +18.8 ps, where hold
-cells take 132 and 131 ps of the 336.7 ps that the 330 ps budget leaves; the worst hold at FF is
-inside the block (13.8 ps). A chip that guarantees a minimum input delay above 0 gives the
-block that much setup back, but the block's views assume 0.
+delay: 886 hold cells stand behind the input ports in release 1.3 (1,044 in release 1.2, 846 in
+release 1.1). This costs setup at SS. In release 1.3's sign-off timing (run r19) the worst setup
+paths are fabric inputs into ``u_f2h.u_ingress.a_header`` and ``u_h2f.u_ats_rx.itag_select``, at
++25.8 ps and +26.0 ps, where hold cells take 128 and 76 ps of the 336.7 ps that the 330 ps budget
+leaves; the worst hold at FF in func is at the scan input ``scan_in[1]`` (13.0 ps). A chip that
+guarantees a minimum input delay above 0 gives the block that much setup back, but the block's
+views assume 0.
 
 Which view serves which mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -229,9 +236,10 @@ Sequences
 Power and drop
 --------------
 
-Figures of release 1.2 (run r17) at TT, 0.7 V, from the sign-off power and static drop analysis of
-the bench's workload run, with the chip grid above; the whole workload's figure is the same power
-check with no window (``make whole-power``, run r16 on the same layout):
+Figures of release 1.3 (run r19) at TT, 0.7 V, from the sign-off power and static drop analysis of
+the bench's workload run, with the chip grid above. The whole workload's figure, the same power
+check with no window (``make whole-power``), was measured on release 1.2's layout (run r16) and not
+run again:
 
 .. list-table::
    :header-rows: 1
@@ -241,55 +249,26 @@ check with no window (``make whole-power``, run r16 on the same layout):
      - worst drop VDD
      - worst drop VSS
    * - miss burst, 7,063.9 to 9,731.9 ns of the run (signed off)
-     - 331.6
-     - 1.15% (8.1 mV)
+     - 330.6
+     - 1.31% (9.2 mV)
      - 1.13% (7.9 mV)
-   * - whole workload, 0 to 22,981.8 ns (power only)
+   * - whole workload, 0 to 22,981.8 ns (power only, release 1.2)
      - 240.2
      - not analysed
      - not analysed
 
 The busiest window is the workload's miss burst, in which every stall queue regfile writes and
 reads in about 96% of the cycles and every cache memory is accessed in 96 to 99% of them; the drop
-is signed off there, and the block's share of each rail is 2.5%. The worst VDD point lies in the
-f2h stall queue's head buffer, beside that column, and the worst VSS point at an f2h cache tag
-memory. Release 1.1 gave 359.4 mW in the burst and 324.4 mW over the whole workload, with 1.99% /
-2.01% of drop on the same grid: in release 1.2 each cache and window memory is clocked only in the
-cycles that access it (Memory clock gates), so the idle window memories and, outside the burst,
-the idle cache memories no longer draw clock pin energy. Under the specification's macro figures
-alone, without the Liberty views' clock pin energy on top (``make spec-reading``), release 1.2's
-burst gives 146.7 mW and a drop of 1.03% on VDD and 0.93% on VSS (release 1.0: 149.3 mW, 1.30% /
-1.31%). The whole workload's power is measured, not signed off.
-
-Spare cells and decap fill
---------------------------
-
-From release 1.3 the base layers hold spare cells and decap fill, so that a later functional fix
-can be made in the metal layers alone (plan, Metal-only changes). Nothing of this shows at the
-ports or in the timing views.
-
-- 1,200 spare cells stand in 40 clusters among the logic, one for each 28 um square of the core
-  that holds logic. Their names, and those of their 1,200 tie cells, begin with ``spare_``. Every
-  spare input is tied low through a ``TIELOx1`` of its own and every spare output is open.
-- The 120 spare flops (``SDFHx1``) have their clock pins tied, so they are on no scan chain and not
-  in the scan description. The chip's own check for registers without a clock will list these 120
-  clock pins. The block's hand-off constraint check counts them apart as constant register clock
-  pins, in every mode, and still fails on a register clock pin that is neither clocked nor
-  constant.
-- The hand-off netlist holds the spare and tie cells. Their leakage is in the power figures below.
-- The empty sites hold 49,360 decap cells (DECAPx10 down to DECAPx1, 8,967 um2, 90.4% of
-  the filled sites) and fillers in the rest. The kit gives the decap cells no Liberty view, and the
-  netlist leaves them out like the fillers, so their leakage and their capacitance are in none of
-  the block's figures. The step in supply current from idle to the miss burst (Memory clock gates)
-  is still not judged by the block's static analysis.
-
-The inventory is generated from the final layout by ``scripts/spare_inventory.tcl``
-(``make spare-inventory``), and ``make handoff`` fails while it differs from the final layout's.
-A change picks its cells from the nearest cluster, and connects a used spare flop's clock to the
-cluster's nearest free-running leaf, which has no clock gate between it and ``clk``, unless the
-change needs a gated clock.
-
-.. include:: spare_inventory.rst
+is signed off there, and the block's share of each rail is 2.5%. The worst VDD point lies at the
+write port clock gate of an f2h stall queue regfile, beside the west column, and the worst VSS
+point at an f2h cache tag memory. Release 1.2 gave 331.6 mW and 1.15% / 1.13% on the same grid;
+the spare cells and their tie cells take under 0.05 mW, and the decap cells, which have no Liberty
+view, are in none of these figures. Release 1.1 gave 359.4 mW in the burst and 324.4 mW over the
+whole workload, with 1.99% / 2.01%: from release 1.2 each cache and window memory is clocked only
+in the cycles that access it (Memory clock gates). Under the specification's macro figures alone,
+without the Liberty views' clock pin energy on top (``make spec-reading``), release 1.2's burst gave
+146.7 mW and a drop of 1.03% on VDD and 0.93% on VSS; it was not run on release 1.3. The whole
+workload's power is measured, not signed off.
 
 What rests on estimates
 -----------------------
@@ -302,7 +281,9 @@ What rests on estimates
 - The decap cells have no Liberty view, so their leakage and capacitance are in no power or drop
   figure, and the step from idle to the burst is not judged.
 - The sign-off DRC reads 149 of the die's 744 windows, as the command samples them, not the whole
-  die; which of them cross the stall queue regfiles' M5 macro grids was not established.
+  die. On release 1.3's GDS ten further draws, each passing, reached 412 windows together (55.4%):
+  293 of the middle band's 336, where every row stands, and 119 of the 408 over the macro rows
+  (run r19).
 - Macro power is the specification's figure plus the views' clock pin energy, the more
   pessimistic reading; the drop under the specification's figures alone is given above.
 - The drop assumes the chip's M8 straps at the feed points above; it says nothing of the chip grid's

@@ -436,8 +436,10 @@ hold margin at FF in every mode.
 - 3.6 + 6 = 9.6 ps, rounded up to 10 ps. Every mode must hold at least 10 ps at FF, and the
   project's own hold margin check (``scripts/check_hold_margin.tcl``) fails the layout otherwise.
 - Repair aims above it: 12 ps on placement and global routes, where detailed routing still takes
-  up to 9 ps away, and 11.5 ps on the extracted wires, since the flow's timing read shift hold up
-  to 1.2 ps above the sign-off timing on r09.
+  up to 9 ps away, and 15.5 ps on the extracted wires. A port input's hold check launches from the
+  register that the constraints take as the mean arrival, and each timer picks its own: on release
+  1.3's first candidate the own check read the fabric ATS inputs 4.2 ps worse than the flow, while
+  internal paths read alike (run r18).
 
 Metal-only changes
 ------------------

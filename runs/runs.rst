@@ -203,7 +203,18 @@ it ran. Each run that decided something has a record beside this table.
      - 0
      - 0
      - 101,085, 16,920 (candidate)
+   * - r19
+     - 860f615 (release 1.3)
+     - release: whole sign-off and ``--release``, SIGNOFF PASS, spare cells and decap fill, ten
+       further DRC draws
+     - +25.8
+     - 0
+     - +13.0 (+12.3 in shift)
+     - 0
+     - 0
+     - 0
+     - 101,650, 16,954
 
-``layout.png`` is the flow's ``build/flow/final.png`` of r17, reduced three times by
-``scripts/shrink_picture.py``. ``signoff.csv`` holds the figures that r17 recorded with
+``layout.png`` is the flow's ``build/flow/final.png`` of r19, reduced three times by
+``scripts/shrink_picture.py``. ``signoff.csv`` holds the figures that r19 recorded with
 ``--record``, against which the sign-off command's ``record`` check compares later runs.
