@@ -25,10 +25,11 @@ builds release 1.0's outline again, but its sign-off belongs to its own commit.
 Release 1.3 is the present one: release 1.2's outline, pins, chip grid, RTL and interface, with
 base layers ready for metal-only changes. 1,200 spare cells stand in 40 clusters among the logic
 (flops, gates, buffers and hold buffers, every input tied through a tie cell of its own), and the
-empty sites hold @DECAP@ decap cells ahead of the fillers, placed before detailed routing. Both clock
+empty sites hold 49,207 decap cells ahead of the fillers, placed before detailed routing. Both clock
 trees now take their buffers from the SLVT library: on release 1.2's layout the tree builder had
 picked RVT buffers, and its flops' tree came out two levels deeper and about 100 ps later, which
-cost the fabric inputs 12.7 ps of setup (run r18). Its release run r19, from a fresh clone of
+the fabric inputs pay for through the timing derate on the whole latency (run r18); setup at SS is
+back to +25.8 ps from release 1.2's +16.7 ps. Its release run r19, from a fresh clone of
 860f615, gave SIGNOFF PASS in `make signoff RECORD=1` with every own check passing and every
 hand-off view passing its check against the layout, and then passed `signoff run --release` with
 nothing open. The commits after 860f615 change only documents and run records.
