@@ -470,3 +470,6 @@ Release check
     PASS  faults       20 of 20 items passed, 554 s
     PASS  record       26 of 26 items passed, 0 s
     SIGNOFF PASS lanyard_ntb: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The CI script on a fresh clone of 91dc96a (the release commit with the records after it; empty home
+folder, ``CI=true``) passed 17 steps of 17 in 714 s.
