@@ -1,14 +1,15 @@
 # PROJECT CHECKS
 # Two short four-state simulations in Poppy: no control output unknown after the resets, on the
-# RTL (xcheck), and a shift through every scan chain of the hand-off netlist as its scan
+# release's RTL (xcheck), and a shift through every scan chain of the hand-off netlist as its scan
 # description gives them (scanshift). Each has a -fault target that runs it on a broken copy and
-# passes only when the check fails there.
+# passes only when the check fails there. Release 1.4's RTL and macro models are the patched
+# copies (RELEASE_SRC).
 SIM_PROGRAM := poppy
 SIM_THREADS := 4
 SIM = $(SIM_PROGRAM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1 -nospecify
 
 CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SIM_MODELS = $(sort $(wildcard tb/models/*.sv))
+SIM_MODELS = $(sort $(wildcard $(RELEASE_SRC)tb/models/*.sv))
 
 # Runs testbench $(2) from file list $(1) with plusargs $(4), log $(3), and passes on exit code
 # $(5) alone; the verdict lines and the run time are printed either way.
@@ -36,21 +37,21 @@ define xcheck_files
 	  echo tests/cases/xcheck_tb.sv; } > $(2)
 endef
 
-xcheck:
+xcheck: release-sources
 	@rm -f $(XCHECK_DIR)/xcheck.log
 	@mkdir -p $(XCHECK_DIR)
-	@$(call xcheck_files,$(RTL_FILES),$(XCHECK_DIR)/files.f)
+	@$(call xcheck_files,$(RELEASE_RTL_FILES),$(XCHECK_DIR)/files.f)
 	@$(call run_sim,$(XCHECK_DIR)/files.f,xcheck_tb,$(XCHECK_DIR)/xcheck.log,,0)
 	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log
 
 # The reset of reg_ack is taken out of a copy of the RTL. The check must fail, on reg_ack.
-xcheck-fault:
+xcheck-fault: release-sources
 	@rm -rf $(XCHECK_DIR)/bad
 	@mkdir -p $(XCHECK_DIR)/bad
-	@cp --parents $(RTL_FILES) $(XCHECK_DIR)/bad/
+	@cd $(or $(RELEASE_SRC),.) && cp --parents $(RELEASE_RTL) $(CURDIR)/$(XCHECK_DIR)/bad/
 	sed -i "/if (rst) begin/,/end else/{/reg_ack <= 1'b0;/d}" $(XCHECK_DIR)/bad/rtl/ntb_reg_port.sv
-	! cmp -s rtl/ntb_reg_port.sv $(XCHECK_DIR)/bad/rtl/ntb_reg_port.sv
-	@$(call xcheck_files,$(addprefix $(XCHECK_DIR)/bad/,$(RTL_FILES)),$(XCHECK_DIR)/bad/files.f)
+	! cmp -s $(RELEASE_SRC)rtl/ntb_reg_port.sv $(XCHECK_DIR)/bad/rtl/ntb_reg_port.sv
+	@$(call xcheck_files,$(addprefix $(XCHECK_DIR)/bad/,$(RELEASE_RTL)),$(XCHECK_DIR)/bad/files.f)
 	@$(call run_sim,$(XCHECK_DIR)/bad/files.f,xcheck_tb,$(XCHECK_DIR)/bad/xcheck.log,,1)
 	@grep -q 'XCHECK FAIL' $(XCHECK_DIR)/bad/xcheck.log
 	@grep -q 'reg_ack is x' $(XCHECK_DIR)/bad/xcheck.log

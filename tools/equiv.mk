@@ -1,6 +1,6 @@
 # EQUIVALENCE
-# eqcheck proves the netlist of the final layout equal to the RTL, with the stages of synthesis as
-# hints. It refuses a path through a symbolic link and inputs in its own folder, so it runs in the
+# eqcheck proves the netlist of the release's final layout equal to its RTL, with the stages of its
+# synthesis as hints: release 1.4's changed netlist against the patched RTL. It refuses a path through a symbolic link and inputs in its own folder, so it runs in the
 # real folder of EQUIV_DIR and reads its inputs from in/ below it.
 EQUIV_PROGRAM := eqcheck
 EQUIV_DIR := build/equiv
@@ -35,15 +35,15 @@ netlist: place
 	LAYOUT_DB=$(FLOW_DIR)/5_place.odb NETLIST=$(FLOW_DIR)/5_place.v \
 	  $(LAYOUT) tools/netlist.tcl > $(LOG_DIR)/netlist.log 2>&1 || { tail -20 $(LOG_DIR)/netlist.log; exit 1; }
 
-equiv: finish
+equiv: release-finish
 	@rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/out
 	@mkdir -p $(EQUIV_DIR)/in $(EQUIV_DIR)/out
 	$(SYNTH_PROGRAM) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out --threads 8 \
-	  --findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) \
+	  --findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v $(RELEASE_RTL_FILES) \
 	  > $(EQUIV_DIR)/out/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/out/reference.log; exit 1; }
-	LAYOUT_DB=$(FLOW_DIR)/final.odb NETLIST=$(EQUIV_DIR)/out/final.v EQUIV_NETLIST=$(EQUIV_DIR)/in/netlist.v \
+	LAYOUT_DB=$(FINAL_DIR)/final.odb NETLIST=$(EQUIV_DIR)/out/final.v EQUIV_NETLIST=$(EQUIV_DIR)/in/netlist.v \
 	  $(LAYOUT) tools/netlist.tcl > $(EQUIV_DIR)/out/netlist.log 2>&1 || { tail -20 $(EQUIV_DIR)/out/netlist.log; exit 1; }
-	cp -R $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp -R $(RELEASE_SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	{ cat tools/equiv.yaml; echo "liberty_files: [$(EQUIV_LIB_LIST)]"; } > $(EQUIV_DIR)/equiv.yaml
 	$(call run_equiv,equiv,out,0)
 
