@@ -9,8 +9,17 @@ TOP := lanyard_ntb
 OUTLINE ?= 1.1
 export OUTLINE
 SETTINGS := flow/settings.tcl flow/outline_$(OUTLINE).tcl
-# The sign-off command takes the outline as a variable of its configuration.
-SIGNOFF_VARS := -D outline=$(OUTLINE)
+# Release 1.3 is built by the flow alone. Release 1.4 is a metal-only change on release 1.3's final
+# layout: its RTL and test change is a patch that make applies to copies of the sources, and its
+# layout change a script on that database (eco/). make RELEASE=1.4 builds release 1.3's database
+# first, then the change on it.
+RELEASE ?= 1.3
+export RELEASE
+ifeq ($(filter 1.3 1.4,$(RELEASE)),)
+$(error RELEASE is 1.3 or 1.4, not $(RELEASE))
+endif
+# The sign-off command takes the outline and the release as variables of its configuration.
+SIGNOFF_VARS := -D outline=$(OUTLINE) -D release=$(RELEASE)
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 LOG_DIR := $(FLOW_DIR)/logs
@@ -25,11 +34,42 @@ LAYOUT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(PLATFORM)/lef/$(macro).lef)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# RELEASE 1.4
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_LOG_DIR := $(ECO_DIR)/logs
+ECO_PATCH := eco/fill_off.patch
+ECO_SCRIPT := eco/fill_off.tcl
+ECO_NAME := $(basename $(notdir $(ECO_SCRIPT)))
+ECO_OUTPUTS := $(addprefix $(ECO_DIR)/final.,odb def v spef)
+ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO_SOURCES := design.json $(sort $(shell find rtl tb -type f))
+
+# The release's final layout, sources and synthesis, which the hand-off, the own checks and the
+# equivalence check read.
+ifeq ($(RELEASE),1.4)
+FINAL_DIR := $(ECO_DIR)
+FINAL_SPEF := $(ECO_DIR)/final.spef
+RELEASE_SRC := $(ECO_SRC)/
+RELEASE_RTL := $(patsubst $(ECO_SRC)/%,%,$(ECO_RTL_FILES))
+RELEASE_SYNTH_DIR := $(ECO_SYNTH_DIR)
+else
+FINAL_DIR := $(FLOW_DIR)
+FINAL_SPEF := $(FLOW_DIR)/6_eco.spef
+RELEASE_SRC :=
+RELEASE_RTL := $(RTL_FILES)
+RELEASE_SYNTH_DIR := $(SYNTH_DIR)
+endif
+RELEASE_RTL_FILES := $(addprefix $(RELEASE_SRC),$(RELEASE_RTL))
+
 include flow/handoff.mk
 include flow/handoff_checks.mk
 
 .DEFAULT_GOAL := flow
 .PHONY: synth floorplan scan pdn place cts route eco finish gds flow picture early signoff spec-reading whole-power clean FORCE
+.PHONY: eco-sources eco-synth eco-layout eco-finish eco-bench release-sources release-finish
 
 synth: $(SYNTH_DIR)/$(TOP).v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -68,14 +108,19 @@ define run_stage
 endef
 
 # SYNTHESIS
+# Synthesizes RTL files $(2) into $@, with its reports in folder $(1).
+define run_synthesis
+	@rm -f $@
+	/usr/bin/time -f "synthesis: %e s, %M kB" -o $(1)/synth.time $(SYNTH) $@ $(1) $(2) \
+	  > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	@cat $(1)/synth.time $(1)/threshold.txt
+endef
+
 $(SYNTH_DIR)/synth.key: design.json $(RTL_FILES) tools/synth.tcl $(FLOW_CONSTRAINTS) FORCE
 	$(write_key)
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/synth.key
-	@rm -f $@
-	/usr/bin/time -f "synthesis: %e s, %M kB" -o $(SYNTH_DIR)/synth.time $(SYNTH) $@ $(SYNTH_DIR) $(RTL_FILES) \
-	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@cat $(SYNTH_DIR)/synth.time $(SYNTH_DIR)/threshold.txt
+	$(call run_synthesis,$(SYNTH_DIR),$(RTL_FILES))
 
 # LAYOUT
 $(FLOW_DIR)/2_floorplan.key: $(SYNTH_DIR)/$(TOP).v flow/floorplan.tcl $(SETTINGS) $(FLOW_CONSTRAINTS) FORCE
@@ -128,26 +173,100 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key
 
 # GDS
 # KLayout streams the final DEF with the cells' layouts. The kit ships no layout for the SRAM
-# macros, so they stay empty cells, which the merge is told to allow.
-$(FLOW_DIR)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+# macros, so they stay empty cells, which the merge is told to allow. The tech file gives the LEF
+# paths from the DEF's folder, so each layout folder has its own.
+$(FLOW_DIR)/klayout.lyt $(ECO_DIR)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(LAYOUT_LEFS) --reference-dir $(FLOW_DIR)
+	  --lef-files $(LAYOUT_LEFS) --reference-dir $(@D)
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
+$(FLOW_DIR)/final.gds $(ECO_DIR)/final.gds: %/final.gds: %/final.odb %/klayout.lyt
 	@rm -f $@
-	GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -f "gds: %e s, %M kB" -o $(LOG_DIR)/gds.time \
-	  klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW_DIR)/final.def -rd in_files="$(CELL_GDS)" \
-	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; rm -f $@; exit 1; }
-	@cat $(LOG_DIR)/gds.time
-	@echo "$$(date '+%F %T') $$(cat $(LOG_DIR)/gds.time)" >> $(LOG_DIR)/runs.txt
+	GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -f "gds: %e s, %M kB" -o $*/logs/gds.time \
+	  klayout -zz -rd design_name=$(TOP) -rd in_def=$*/final.def -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$*/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $*/logs/gds.log 2>&1 || { tail -20 $*/logs/gds.log; rm -f $@; exit 1; }
+	@cat $*/logs/gds.time
+	@echo "$$(date '+%F %T') $$(cat $*/logs/gds.time)" >> $*/logs/runs.txt
 
 # PICTURES
 $(FLOW_DIR)/5_place.png: $(FLOW_DIR)/5_place.odb flow/picture.tcl
 	LAYOUT_DEF=$(FLOW_DIR)/5_place.def LAYOUT_PICTURE=$@ $(PICTURE) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
-$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
-	LAYOUT_DEF=$(FLOW_DIR)/final.def LAYOUT_PICTURE=$@ $(PICTURE) flow/picture.tcl > $(LOG_DIR)/final_picture.log 2>&1
+$(FLOW_DIR)/final.png $(ECO_DIR)/final.png: %/final.png: %/final.odb flow/picture.tcl
+	LAYOUT_DEF=$*/final.def LAYOUT_PICTURE=$@ $(PICTURE) flow/picture.tcl > $*/logs/final_picture.log 2>&1
+
+# RELEASE 1.4: PATCHED SOURCES
+# Copies of design.json, rtl/ and tb/ with the change's patch applied, made again whenever the
+# patch or a source changes. The repository's own sources stay release 1.3's.
+eco-sources: $(ECO_SRC)/design.json
+
+$(ECO_DIR)/src.key: $(ECO_SOURCES) $(ECO_PATCH) FORCE
+	$(write_key)
+
+$(ECO_SRC)/design.json: $(ECO_DIR)/src.key
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -R design.json rtl tb $(ECO_SRC)/
+	cd $(ECO_SRC) && patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -s -i $(CURDIR)/$(ECO_PATCH) \
+	  || { rm -rf $(CURDIR)/$(ECO_SRC); echo "$(ECO_PATCH) does not apply to the sources"; exit 1; }
+	touch $@
+
+$(filter-out $(ECO_SRC)/design.json,$(ECO_RTL_FILES)): $(ECO_SRC)/design.json ;
+
+# The bench of release 1.4 is the patched copy of tb/, run in the copies' folder, so that every path
+# of its make file reads the copies. Its build and logs stay outside them.
+eco-bench: $(ECO_SRC)/design.json
+	$(MAKE) -C $(ECO_SRC) -f tb/bench.mk bench BENCH_DIR=$(CURDIR)/$(ECO_DIR)/bench
+
+# RELEASE 1.4: SYNTHESIS
+# The patched RTL with the synthesis script and settings of release 1.3. The layout does not read
+# it: the sign-off command's equivalence check proves the changed netlist against it.
+eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
+
+$(ECO_SYNTH_DIR)/synth.key: eco/design.json $(ECO_RTL_FILES) tools/synth.tcl $(FLOW_CONSTRAINTS) FORCE
+	$(write_key)
+
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_DIR)/synth.key
+	$(call run_synthesis,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
+
+# RELEASE 1.4: LAYOUT
+# The change's script runs on release 1.3's final database and writes release 1.4's database, DEF,
+# netlist and extracted wires. Its key holds that database and all that the script reads, with the
+# spare inventory of release 1.3 from which it picks its spares. A run that fails or leaves out a
+# view leaves no database.
+eco-layout: $(ECO_DIR)/final.odb
+eco-finish: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
+
+$(ECO_DIR)/final.key: $(FLOW_DIR)/final.odb $(FLOW_DIR)/6_eco.spef $(ECO_SCRIPT) $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) \
+  $(MODE_CONSTRAINTS) doc/spare_inventory_1.3.rst signoff/pending FORCE
+	$(write_key)
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.key
+	@mkdir -p $(ECO_LOG_DIR)
+	@rm -f $(ECO_OUTPUTS)
+	ECO_START=$(FLOW_DIR)/final.odb ECO_SPEF=$(FLOW_DIR)/6_eco.spef ECO_DIR=$(ECO_DIR) \
+	  /usr/bin/time -f "$(ECO_NAME): %e s, %M kB" -o $(ECO_LOG_DIR)/$(ECO_NAME).time \
+	  $(LAYOUT) $(ECO_SCRIPT) > $(ECO_LOG_DIR)/$(ECO_NAME).log 2>&1 \
+	  || { tail -20 $(ECO_LOG_DIR)/$(ECO_NAME).log; rm -f $(ECO_OUTPUTS); \
+	       echo "$$(date '+%F %T') failed $$(cat $(ECO_LOG_DIR)/$(ECO_NAME).time)" >> $(ECO_LOG_DIR)/runs.txt; exit 1; }
+	@for view in $(ECO_OUTPUTS); do \
+	  test -s $$view || { echo "$(ECO_SCRIPT) wrote no $$view"; rm -f $(ECO_OUTPUTS); exit 1; }; \
+	done
+	@cat $(ECO_LOG_DIR)/$(ECO_NAME).time
+	@echo "$$(date '+%F %T') $$(cat $(ECO_LOG_DIR)/$(ECO_NAME).time)" >> $(ECO_LOG_DIR)/runs.txt
+
+$(filter-out %.odb,$(ECO_OUTPUTS)): $(ECO_DIR)/final.odb ;
+
+# THE RELEASE
+# What the hand-off, the own checks and the equivalence check of the release need built.
+ifeq ($(RELEASE),1.4)
+release-sources: eco-sources
+release-finish: finish eco-finish eco-synth
+else
+release-sources:
+release-finish: finish
+endif
 
 # The early sign-off check of the constraints and taps, on the placed layout.
 early: $(FLOW_DIR)/5_place.odb
@@ -158,9 +277,13 @@ early: $(FLOW_DIR)/5_place.odb
 # command on the whole design and the project's own checks. RECORD=1 renews runs/signoff.csv.
 SIGNOFF_JOBS := 8
 
+# Under RELEASE=1.4 the same run builds release 1.3's database, then the change on it.
+SIGNOFF_CLEAN := $(SYNTH_DIR) $(FLOW_DIR) $(HANDOFF_DIR)$(if $(filter 1.4,$(RELEASE)), $(ECO_DIR))
+
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(HANDOFF_DIR)
+	rm -rf $(SIGNOFF_CLEAN)
 	$(MAKE) flow
+	$(if $(filter 1.4,$(RELEASE)),$(MAKE) eco-finish eco-synth)
 	$(MAKE) handoff
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) || status=1; \
@@ -215,4 +338,4 @@ drc-draws-fault:
 	done
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)$(if $(filter 1.4,$(RELEASE)), $(ECO_DIR))

@@ -270,6 +270,37 @@ without the Liberty views' clock pin energy on top (``make spec-reading``), rele
 146.7 mW and a drop of 1.03% on VDD and 0.93% on VSS; it was not run on release 1.3. The whole
 workload's power is measured, not signed off.
 
+Spare cells and decap fill
+--------------------------
+
+From release 1.3 the base layers hold spare cells and decap fill, so that a later functional fix
+can be made in the metal layers alone (plan, Metal-only changes). Nothing of this shows at the
+ports or in the timing views.
+
+- 1,200 spare cells stand in 40 clusters among the logic, one for each 28 um square of the core
+  that holds logic. Their names, and those of their 1,200 tie cells, begin with ``spare_``. Every
+  spare input is tied low through a ``TIELOx1`` of its own and every spare output is open.
+- The 120 spare flops (``SDFHx1``) have their clock pins tied, so they are on no scan chain and not
+  in the scan description. The chip's own check for registers without a clock will list these 120
+  clock pins. The block's flop lists and its hand-off constraint check leave a flop out by its
+  tied clock pin, not by its name, so a spare flop that a metal-only change clocks counts as a
+  register of the design, and a register clock pin that is neither clocked nor constant still
+  fails.
+- The hand-off netlist holds the spare and tie cells, which take under 0.05 mW (Power and drop).
+- The empty sites hold 49,207 decap cells (DECAPx10 down to DECAPx1, 8,928 um2, 90.3% of the
+  filled sites) and fillers in the rest. They are in no power or drop figure (What rests on
+  estimates).
+
+Each release keeps its own inventory, generated from its final layout by
+``scripts/spare_inventory.tcl`` (``make spare-inventory``, with ``RELEASE=1.4`` for release 1.4),
+and ``make handoff`` of a release fails while its inventory differs from the layout's. The
+inventory of a metal-only change lists the spares that it uses, with the net that each drives, and
+counts the rest. A change picks its cells from the nearest cluster, and connects a used spare
+flop's clock to the cluster's nearest free-running leaf, which has no clock gate between it and
+``clk``, unless the change needs a gated clock. Release 1.3's inventory:
+
+.. include:: spare_inventory_1.3.rst
+
 What rests on estimates
 -----------------------
 

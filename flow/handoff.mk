@@ -1,7 +1,12 @@
 # HAND-OFF VIEWS
-# Every view comes from the final layout, each in a session of its own, and goes to build/handoff.
+# Every view comes from the release's final layout, each in a session of its own, and goes to
+# build/handoff: release 1.3's from the flow (build/flow), release 1.4's from its metal-only change
+# (build/eco). A view is written again when the release changes, since the key of the release is
+# rewritten then.
 HANDOFF_DIR := build/handoff
 HANDOFF_LOG_DIR := $(HANDOFF_DIR)/logs
+HANDOFF_RELEASE := $(HANDOFF_DIR)/release.key
+HANDOFF_LAYOUT := $(FINAL_DIR)/final.odb $(HANDOFF_RELEASE)
 HANDOFF_CORNERS := SS FF
 HANDOFF_MODES := func shift bist
 HANDOFF_SCRIPTS := flow/handoff.tcl $(SETTINGS)
@@ -18,14 +23,19 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 define run_handoff
 	@mkdir -p $(HANDOFF_LOG_DIR)
 	@rm -f $@
-	$(2) HANDOFF_VIEW=$(1) HANDOFF_OUTPUT=$@ /usr/bin/time -f "$(@F): %e s, %M kB" -o $(HANDOFF_LOG_DIR)/$(@F).time \
+	$(2) LAYOUT_DB=$(FINAL_DIR)/final.odb LAYOUT_SPEF=$(FINAL_SPEF) HANDOFF_VIEW=$(1) HANDOFF_OUTPUT=$@ /usr/bin/time -f "$(@F): %e s, %M kB" -o $(HANDOFF_LOG_DIR)/$(@F).time \
 	  $(LAYOUT) flow/handoff.tcl > $(HANDOFF_LOG_DIR)/$(@F).log 2>&1 && test -s $@ \
 	  || { tail -20 $(HANDOFF_LOG_DIR)/$(@F).log; rm -f $@; exit 1; }
 	@cat $(HANDOFF_LOG_DIR)/$(@F).time
 endef
 
+$(HANDOFF_RELEASE): FORCE
+	@mkdir -p $(@D)
+	@tmp=$@.new.$$$$; echo "release $(RELEASE) from $(FINAL_DIR)" > $$tmp \
+	  && if cmp -s $$tmp $@; then rm -f $$tmp; else mv -f $$tmp $@; fi
+
 # ABSTRACT
-$(HANDOFF_DIR)/$(TOP).lef: $(FLOW_DIR)/final.odb $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_LAYOUT) $(HANDOFF_SCRIPTS)
 	$(call run_handoff,lef)
 
 # TIMING MODELS
@@ -39,33 +49,33 @@ $(HANDOFF_DIR)/model/func.sdc: constraints/func.sdc constraints/common.sdc
 	grep -q '^source $(@D)/common.sdc$$' $@
 	! grep -q set_driving_cell $@ $(@D)/common.sdc
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/6_eco.spef $(HANDOFF_DIR)/model/func.sdc $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_LAYOUT) $(FINAL_SPEF) $(HANDOFF_DIR)/model/func.sdc $(HANDOFF_SCRIPTS)
 	$(call run_handoff,model,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_DIR)/model/func.sdc)
 
 # CONSTRAINTS
-$(HANDOFF_DIR)/$(TOP)_%.sdc: $(FLOW_DIR)/final.odb $(FLOW_DIR)/6_eco.spef constraints/%.sdc constraints/common.sdc $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_LAYOUT) $(FINAL_SPEF) constraints/%.sdc constraints/common.sdc $(HANDOFF_SCRIPTS)
 	$(call run_handoff,sdc,HANDOFF_MODE=$*)
 
 # TEST DESCRIPTIONS
-$(HANDOFF_DIR)/$(TOP)_scan.txt: $(FLOW_DIR)/final.odb flow/handoff_scan.tcl $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/$(TOP)_scan.txt: $(HANDOFF_LAYOUT) flow/handoff_scan.tcl $(HANDOFF_SCRIPTS)
 	$(call run_handoff,scan)
 
-$(HANDOFF_DIR)/$(TOP)_bist.txt: $(FLOW_DIR)/final.odb flow/handoff_bist.tcl $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/$(TOP)_bist.txt: $(HANDOFF_LAYOUT) flow/handoff_bist.tcl $(HANDOFF_SCRIPTS)
 	$(call run_handoff,bist)
 
 # COPIES
-# The netlist, GDS and extracted wires of the final layout are handed off as the flow wrote them.
-$(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.v
+# The netlist, GDS and extracted wires of the final layout are handed off as they were written.
+$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_LAYOUT) $(FINAL_DIR)/final.v
 	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/final.v $@
+	cp $(FINAL_DIR)/final.v $@
 
-$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_DIR)/final.gds $(HANDOFF_RELEASE)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).spef: $(FLOW_DIR)/final.odb $(FLOW_DIR)/6_eco.spef
+$(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_LAYOUT) $(FINAL_SPEF)
 	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/6_eco.spef $@
+	cp $(FINAL_SPEF) $@
 
 # CHECKS
 # The views are timed as a chip would read them, by the open timer, each check in sessions of its

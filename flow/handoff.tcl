@@ -33,10 +33,13 @@ switch $view {
   }
 }
 
-read_db $build/final.odb
+# The release's final layout and its extracted wires, release 1.3's by default.
+set layout [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "$build/final.odb"}]
+set layout_spef [expr {[info exists ::env(LAYOUT_SPEF)] ? $::env(LAYOUT_SPEF) : "$build/6_eco.spef"}]
+read_db $layout
 
 # VIEWS
-# The flow extracts the routed wires once, and that one file serves both corners.
+# The routed wires are extracted once, and that one file serves both corners.
 switch $view {
   lef {
     write_abstract_lef -bloat_occupied_layers $output
@@ -44,13 +47,13 @@ switch $view {
   model {
     set ::clock_tree_built 1
     read_sdc $::env(HANDOFF_SDC)
-    read_spef $build/6_eco.spef
+    read_spef $layout_spef
     write_timing_model -corner $corner -library_name ${top}_$corner -cell_name $top $output
   }
   sdc {
     set ::clock_tree_built 1
     read_sdc constraints/$::env(HANDOFF_MODE).sdc
-    read_spef $build/6_eco.spef
+    read_spef $layout_spef
     write_sdc $output
 
     # write_sdc names the slow corner's library in set_driving_cell, which a session at the fast

@@ -1,7 +1,7 @@
 # HAND-OFF CHECKS
-# The abstract and the test descriptions are checked once they are written, against the final
-# layout, the interface specification and the bench, and make handoff fails when one fails. The
-# scan description is checked by the scan shift simulation, which reads it.
+# The abstract and the test descriptions are checked once they are written, against the release's
+# final layout, the interface specification and the bench, and make handoff fails when one fails.
+# The scan description is checked by the scan shift simulation, which reads it.
 .PHONY: handoff-lef-check handoff-bist-check handoff-pin-map-check pin-map handoff-feed-points-check feed-points
 .PHONY: handoff-spare-inventory-check spare-inventory
 handoff: handoff-lef-check handoff-bist-check handoff-pin-map-check handoff-feed-points-check scanshift
@@ -15,20 +15,20 @@ define run_handoff_check
 endef
 
 # ABSTRACT
-handoff-lef-check: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds $(FLOW_DIR)/final.odb scripts/check_lef.py
-	$(call run_handoff_check,python3 scripts/check_lef.py $(HANDOFF_DIR)/$(TOP).lef $(FLOW_DIR)/final.def \
+handoff-lef-check: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_LAYOUT) scripts/check_lef.py
+	$(call run_handoff_check,python3 scripts/check_lef.py $(HANDOFF_DIR)/$(TOP).lef $(FINAL_DIR)/final.def \
 	  $(HANDOFF_DIR)/$(TOP).gds,$(HANDOFF_LOG_DIR)/check_lef.log)
 
 # MEMORY TEST
-handoff-bist-check: $(HANDOFF_DIR)/$(TOP)_bist.txt $(FLOW_DIR)/final.odb scripts/check_bist.tcl
-	$(call run_handoff_check,tclsh scripts/check_bist.tcl $(HANDOFF_DIR)/$(TOP)_bist.txt $(FLOW_DIR)/final.def,\
+handoff-bist-check: $(HANDOFF_DIR)/$(TOP)_bist.txt $(HANDOFF_LAYOUT) scripts/check_bist.tcl
+	$(call run_handoff_check,tclsh scripts/check_bist.tcl $(HANDOFF_DIR)/$(TOP)_bist.txt $(FINAL_DIR)/final.def,\
 	  $(HANDOFF_LOG_DIR)/check_bist.log)
 
 # PIN MAP
 # The integration notes include the pin map, a generated file; make pin-map writes it again from
 # the final layout, and make handoff fails while the committed map differs from the layout's.
-$(HANDOFF_DIR)/pin_map.rst: $(FLOW_DIR)/final.odb scripts/pin_map.py
-	python3 scripts/pin_map.py $(FLOW_DIR)/final.def $@
+$(HANDOFF_DIR)/pin_map.rst: $(HANDOFF_LAYOUT) scripts/pin_map.py
+	python3 scripts/pin_map.py $(FINAL_DIR)/final.def $@
 
 pin-map: $(HANDOFF_DIR)/pin_map.rst
 	cp $< doc/pin_map.rst
@@ -43,9 +43,9 @@ handoff-pin-map-check: $(HANDOFF_DIR)/pin_map.rst
 # committed points differ from the layout's.
 FEED_POINTS := signoff/feed_points_$(OUTLINE).toml
 
-$(HANDOFF_DIR)/feed_points.toml: $(FLOW_DIR)/final.odb scripts/power_sources.tcl $(SETTINGS)
+$(HANDOFF_DIR)/feed_points.toml: $(HANDOFF_LAYOUT) scripts/power_sources.tcl $(SETTINGS)
 	@mkdir -p $(@D)
-	LAYOUT_DEF=$(FLOW_DIR)/final.def SOURCES_TOML=$@ openroad -exit -no_init -no_splash scripts/power_sources.tcl
+	LAYOUT_DEF=$(FINAL_DIR)/final.def SOURCES_TOML=$@ openroad -exit -no_init -no_splash scripts/power_sources.tcl
 
 feed-points: $(HANDOFF_DIR)/feed_points.toml
 	cp $< $(FEED_POINTS)
@@ -55,20 +55,22 @@ handoff-feed-points-check: $(HANDOFF_DIR)/feed_points.toml
 	else diff $< $(FEED_POINTS) | head -10; echo "FAIL feed_points: $(FEED_POINTS) differs from the final layout's, run make feed-points"; exit 1; fi
 
 # SPARE CELLS
-# The integration notes include the spare inventory, a generated file; make spare-inventory writes
-# it again from the final layout, and make handoff fails while the committed inventory differs
-# from the layout's.
+# The integration notes include the spare inventory of each release, a generated file; make
+# spare-inventory writes the release's again from its final layout, and make handoff fails while
+# the committed inventory differs from the layout's. Release 1.4's marks the spares that its change
+# uses.
+SPARE_INVENTORY := doc/spare_inventory_$(RELEASE).rst
 handoff: handoff-spare-inventory-check
 
-$(HANDOFF_DIR)/spare_inventory.rst: $(FLOW_DIR)/final.odb scripts/spare_inventory.tcl flow/report.tcl $(SETTINGS)
+$(HANDOFF_DIR)/spare_inventory.rst: $(HANDOFF_LAYOUT) scripts/spare_inventory.tcl flow/report.tcl $(SETTINGS)
 	@mkdir -p $(HANDOFF_LOG_DIR)
-	SPARE_INVENTORY=$@ $(LAYOUT) scripts/spare_inventory.tcl > $(HANDOFF_LOG_DIR)/spare_inventory.log 2>&1 \
+	LAYOUT_DB=$(FINAL_DIR)/final.odb SPARE_INVENTORY=$@ $(LAYOUT) scripts/spare_inventory.tcl > $(HANDOFF_LOG_DIR)/spare_inventory.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOG_DIR)/spare_inventory.log; rm -f $@; exit 1; }
 	@grep '^spare inventory' $(HANDOFF_LOG_DIR)/spare_inventory.log
 
 spare-inventory: $(HANDOFF_DIR)/spare_inventory.rst
-	cp $< doc/spare_inventory.rst
+	cp $< $(SPARE_INVENTORY)
 
 handoff-spare-inventory-check: $(HANDOFF_DIR)/spare_inventory.rst
-	@if cmp -s $< doc/spare_inventory.rst; then echo "PASS spare_inventory: doc/spare_inventory.rst is the final layout's"; \
-	else diff $< doc/spare_inventory.rst | head -10; echo "FAIL spare_inventory: doc/spare_inventory.rst differs from the final layout's, run make spare-inventory"; exit 1; fi
+	@if cmp -s $< $(SPARE_INVENTORY); then echo "PASS spare_inventory: $(SPARE_INVENTORY) is the final layout's"; \
+	else diff $< $(SPARE_INVENTORY) | head -10; echo "FAIL spare_inventory: $(SPARE_INVENTORY) differs from the final layout's, run make RELEASE=$(RELEASE) spare-inventory"; exit 1; fi

@@ -33,24 +33,38 @@ proc scan_ends {net pin_name inverted} {
   return $found
 }
 
+# A flop whose clock pin is on a tie cell's net: an unused spare flop.
+proc tied_clock {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # CHAINS
 # Each chain runs from its scan_in port, through the SI pin of each flop, to its scan_out port.
 # SDFH has only QN, so every flop passes its bit on inverted, and an inverter on a link inverts
-# again. Spare flops are on no chain, with SI, SE and the clock tied, so their prefix leaves them
-# out.
+# again. Unused spare flops are on no chain, with SI, SE and the clock tied, so their tied clock
+# leaves them out. A spare flop that a metal-only change clocks must be on a chain.
 set scan_flops [dict create]
 set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[string match $spare_prefix* [$inst getName]]} {
+  if {[tied_clock $inst]} {
     incr spare_flops
   } else {
     dict set scan_flops [$inst getName] {}
   }
 }
-puts "spare flops left out: $spare_flops"
+puts "unused spare flops left out: $spare_flops"
 
 set chains {}
 set chained [dict create]

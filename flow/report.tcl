@@ -13,23 +13,36 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+# A pin held at a constant, by a tie cell or a logic constant, such as the clock pin of an unused
+# spare flop.
+proc tied_pin {pin} {
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    return 1
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # The clock pins of the flops on clk, without the register port's flops, the macros, the clock
-# gates and the spare flops. A spare flop's clock pin is tied, so it has no arrival, and the timer
-# gives a figure above 1e29 that would swamp every mean and spread built from this list.
+# gates and the unused spare flops. An unused spare flop's clock pin is tied, so it has no arrival,
+# and the timer gives a figure above 1e29 that would swamp every mean and spread built from this
+# list. The tied pin finds them, not the name: a spare flop that a metal-only change clocks is a
+# register of the design.
 proc flop_clock_pins {} {
   set register_port [dict create]
   foreach pin [get_fanout -from [get_ports reg_clk] -endpoints_only -flat] {
     dict set register_port [get_full_name $pin] 1
   }
-  set spare_pattern [expr {[info exists ::spare_prefix] ? "$::spare_prefix*" : ""}]
   set pins {}
   foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {$spare_pattern ne "" && [string match $spare_pattern [get_full_name $cell]]} {
-      continue
-    }
     if {[regexp {^(SDFH|DFF)} [get_property $cell ref_name]]
-        && ![dict exists $register_port [get_full_name $pin]]} {
+        && ![dict exists $register_port [get_full_name $pin]]
+        && ![tied_pin $pin]} {
       lappend pins $pin
     }
   }

@@ -66,8 +66,9 @@ set clocks [all_clocks]
 report_result [expr {[llength $clocks] > 0}] sdc_clocks "clocks [lmap clock $clocks { get_name $clock }]"
 with_output_to_variable setup { check_setup -verbose -loops -generated_clocks }
 
-# A register clock pin held constant, by a tie cell (the spare flops) or a logic constant, has no
-# clock and needs none, so it is counted apart. An unconnected clock pin is not constant and fails.
+# A register clock pin held constant, by a tie cell (the unused spare flops) or a logic constant,
+# has no clock and needs none, so it is counted apart. An unconnected clock pin is not constant and
+# fails, and a spare flop that a metal-only change clocks is timed like any other register.
 with_output_to_variable unclocked { check_setup -verbose -no_clock }
 set constant_pins {}
 set unclocked_pins {}

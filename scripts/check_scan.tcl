@@ -28,16 +28,29 @@ read_def $::env(LAYOUT_DEF)
 set block [ord::get_db_block]
 
 # FLOPS
-# Spare flops are on no chain, with SI, SE and the clock tied, so their prefix leaves them out.
-source flow/settings.tcl
+# Unused spare flops are on no chain, with SI, SE and the clock tied, so their tied clock leaves
+# them out. A spare flop that a metal-only change clocks is a scan flop like any other.
+proc tied_clock {inst} {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        return 0
+    }
+    foreach iterm [[$clock getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set scan_flops {}
 set plain_flops {}
 set asynchronous_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match $spare_prefix* [$inst getName]]} {
-        incr spare_flops [expr {[$inst findITerm SI] ne "NULL"}]
+    if {[$inst findITerm SI] ne "NULL" && [tied_clock $inst]} {
+        incr spare_flops
     } elseif {[$inst findITerm SI] ne "NULL"} {
         lappend scan_flops $inst
     } elseif {[string match DFFASR* $master]} {
@@ -144,7 +157,7 @@ report_result [expr {[llength $unchained] == 0 && [llength $plain_flops] == 0}] 
     "[dict size $chained] of [llength $scan_flops] scan flops chained, [llength $unchained] left out: [lrange $unchained 0 3];\
      [llength $plain_flops] flops without scan: [lrange $plain_flops 0 3]; $asynchronous_flops reset synchronizer flops stay out"
 
-puts "spare flops left out: $spare_flops"
+puts "unused spare flops left out: $spare_flops"
 puts "scan check: $failures failed"
 if {$failures > 0} {
     exit 1

@@ -57,18 +57,25 @@ read_sdc $sdc
 read_spef $::env(LAYOUT_SPEF)
 
 # SCAN FLOPS
-# Spare flops are on no chain, with SI and the clock tied, so their prefix leaves them out.
-source flow/settings.tcl
+# Unused spare flops are on no chain, with SI and the clock tied, so their clock pin, constant or
+# on a tie cell's net, leaves them out. A spare flop that a metal-only change clocks is checked.
 set scan_flops {}
 set spare_flops 0
 foreach cell [get_cells -quiet -filter "ref_name =~ SDFH* || ref_name =~ SDFL*"] {
-    if {[string match $spare_prefix* [get_full_name $cell]]} {
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set tied [expr {[sta::pin_sim_logic_value $clock_pin] in {0 1}}]
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock_pin] -filter "direction == output"] {
+        if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            set tied 1
+        }
+    }
+    if {$tied} {
         incr spare_flops
     } else {
         lappend scan_flops $cell
     }
 }
-puts "spare flops left out: $spare_flops"
+puts "unused spare flops left out: $spare_flops"
 set flop_count [llength $scan_flops]
 if {$flop_count == 0} {
     report_result 0 si_hold_checked "no scan flops in $::env(LAYOUT_DEF)"

@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
 """Power by group and memory access shares from a sign-off power run.
 
-Reads the power check's instance table (power/instances.tsv) and the activity that it was computed
-with (activity/activity.tcl) in a sign-off output folder, and prints:
+Reads the power check's instance table (power/instances.tsv), the activity that it was computed
+with (activity/activity.tcl) and the netlist of the layout that it judged (layout/final.v) in a
+sign-off output folder, and prints:
 - the instances' power by group (the memories by size, flops, clock tree buffers, clock gates, hold
-  cells and other logic, and the spare cells where there are any), in mW;
+  cells and other logic, and the unused spare cells where there are any), in mW. An unused spare
+  is a flop whose clock is tied, any other cell whose every connected pin is tied, or a tie cell
+  that ties only such cells. A spare that a metal-only change connects counts in the group of its
+  cell;
 - for each cache and window memory and each stall queue regfile, its power, the share of cycles in
   which it is enabled (ce_in high; for a regfile, each port's enable) and the share of cycles in
   which its clock pin rises.
@@ -28,11 +32,53 @@ GROUPS = [
 ]
 
 
-def spare_prefix(path):
-    match = re.search(r"^set spare_prefix (\S+)", path.read_text(), re.M) if path.is_file() else None
-    if not match:
-        fail(f"no spare_prefix in {path}")
-    return match.group(1)
+def read_netlist(path):
+    if not path.is_file():
+        fail(f"no netlist: {path}")
+    text = re.sub(r"//[^\n]*", "", path.read_text())
+    instances = {}
+    for statement in text.split(";"):
+        match = re.match(r"\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", statement, re.S)
+        if not match or match.group(1) == "module":
+            continue
+        # A bus pin may take a concatenation of nets.
+        pins = {}
+        for pin, value in re.findall(r"\.(\w+)\(\s*(\{[^}]*\}|\\\S+|[^\s()]*)\s*\)", match.group(3)):
+            nets = [net.strip().lstrip("\\") for net in value.strip("{}").split(",")]
+            if any(nets):
+                pins[pin] = nets
+        instances[match.group(2).lstrip("\\")] = (match.group(1), pins)
+    if not instances:
+        fail(f"no instance in {path}")
+    return instances
+
+
+def unused_spares(instances):
+    tied = {net for cell, pins in instances.values() if cell.startswith("TIE") for nets in pins.values() for net in nets}
+    constant = re.compile(r"^\d*'b[01]$")
+
+    def held(nets):
+        return all(net in tied or constant.match(net) for net in nets)
+
+    unused = set()
+    for name, (cell, pins) in instances.items():
+        if cell.startswith("TIE"):
+            continue
+        if re.match(r"(SDF|DFF)", cell):
+            if "CLK" in pins and held(pins["CLK"]):
+                unused.add(name)
+        elif pins and all(held(nets) for nets in pins.values()):
+            unused.add(name)
+    loads = {}
+    for name, (cell, pins) in instances.items():
+        if not cell.startswith("TIE"):
+            for nets in pins.values():
+                for net in nets:
+                    loads.setdefault(net, set()).add(name)
+    for name, (cell, pins) in instances.items():
+        if cell.startswith("TIE") and all(loads.get(net, set()) <= unused for nets in pins.values() for net in nets):
+            unused.add(name)
+    return unused
 
 
 def fail(message):
@@ -84,23 +130,24 @@ def main():
     rows = read_instances(out / "power" / "instances.tsv")
     activity = read_activity(out / "activity" / "activity.tcl")
 
-    # Spare flops, gates and their tie cells are left out of the other groups by their prefix.
-    prefix = spare_prefix(Path("flow/settings.tcl"))
-    totals = {name: [0, 0.0] for name, _ in GROUPS + [("spare cells", None)]}
+    # Unused spare flops, gates and their tie cells are left out of the other groups by their tied
+    # pins, not by their names.
+    unused = unused_spares(read_netlist(out / "layout" / "final.v"))
+    totals = {name: [0, 0.0] for name, _ in GROUPS + [("unused spare cells", None)]}
     for name, cell, watts in rows:
         if cell.startswith(("FILLER", "TAPCELL", "DECAP")) and watts == 0.0:
             continue
-        if name.startswith(prefix):
-            group = "spare cells"
+        if name in unused:
+            group = "unused spare cells"
         else:
             group = next(group for group, test in GROUPS if test(name, cell))
         totals[group][0] += 1
         totals[group][1] += watts * 1e3
     print("Instance power by group (mW)")
     print(f"{'group':40s} {'instances':>9s} {'mW':>8s}")
-    for group in [group for group, _ in GROUPS] + ["spare cells"]:
+    for group in [group for group, _ in GROUPS] + ["unused spare cells"]:
         count, mw = totals[group]
-        if group == "spare cells" and count == 0:
+        if group == "unused spare cells" and count == 0:
             continue
         print(f"{group:40s} {count:9d} {mw:8.1f}")
     print(f"{'all instances':40s} {sum(c for c, _ in totals.values()):9d} {sum(m for _, m in totals.values()):8.1f}")

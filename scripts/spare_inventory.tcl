@@ -1,7 +1,9 @@
 source flow/settings.tcl
 source flow/report.tcl
 
-read_db $build/final.odb
+# The release's final layout, release 1.3's by default.
+set layout [expr {[info exists ::env(LAYOUT_DB)] ? $::env(LAYOUT_DB) : "$build/final.odb"}]
+read_db $layout
 set block [ord::get_db_block]
 set output $::env(SPARE_INVENTORY)
 
@@ -22,24 +24,76 @@ proc register {master} {
   regexp {^(SDFH|DFF)} $master
 }
 
+# USED SPARES
+# A spare cell is used once a metal-only change connects its output. Its tie cell is used while it
+# still ties an input of a used spare or of other logic; one that ties nothing is free again.
+set used [dict create]
+foreach inst [$block getInsts] {
+  if {![string match $spare_prefix* [$inst getName]] || [[$inst getMaster] getName] eq $spare_tie_cell} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set used [$inst getName] [$iterm getNet]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match $spare_prefix* [$inst getName]] || [[$inst getMaster] getName] ne $spare_tie_cell} {
+    continue
+  }
+  set net [[$inst getFirstOutput] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && (![string match $spare_prefix* [$load getName]] || [dict exists $used [$load getName]])} {
+      dict set used [$inst getName] $net
+    }
+  }
+}
+
 # CLUSTERS
-# Spare cells and tie cells by the cluster in their names, such as spare_c12_nand2_0.
+# Unused spare cells and tie cells by the cluster in their names, such as spare_c12_nand2_0. Used
+# ones count as logic, and a used spare flop as a register. A cluster's centre is taken over all
+# its cells, used or not, so that it stays where placement put it.
 set clusters [dict create]
 set kinds [dict create]
 set spare_flops {}
 set registers {}
 set logic {}
+set used_rows {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
   if {[regexp "^${spare_prefix}c(\\d+)_" $name -> cluster]} {
     set kind [spare_kind [$master getName]]
     dict set kinds $kind [$master getName]
-    dict lappend clusters $cluster [list $kind [centre $inst]]
-    if {[register [$master getName]]} {
+    set free [expr {![dict exists $used $name]}]
+    dict lappend clusters $cluster [list $kind [centre $inst] $free]
+    if {$free && [register [$master getName]]} {
       lappend spare_flops [list $cluster [centre $inst]]
     }
-  } elseif {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP} && ![string match TAPCELL* [$master getName]]} {
+    if {$free} {
+      continue
+    }
+    if {$kind ne "tie"} {
+      set net [dict get $used $name]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads "``[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]``"
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lappend loads "``[$bterm getName]``"
+      }
+      lappend used_rows [list "``$name``" c$cluster "``$kind``" "``[plain [$net getName]]``" \
+        [expr {[llength $loads] ? [join [lsort $loads] {, }] : "none"}]]
+    }
+  }
+  if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP} && ![string match TAPCELL* [$master getName]]} {
     lappend logic [list $name [centre $inst]]
     if {[register [$master getName]]} {
       lappend registers [list $name [centre $inst]]
@@ -47,7 +101,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {![dict size $clusters] || ![llength $spare_flops]} {
-  error "no spare cells or no spare flops named $spare_prefix* in $build/final.odb"
+  error "no spare cells or no unused spare flops named $spare_prefix* in $layout"
 }
 
 # Kinds in the order of the settings, then any other, then the tie cells
@@ -70,8 +124,10 @@ foreach cluster [lsort -integer [dict keys $clusters]] {
   set y 0.0
   set cells [dict get $clusters $cluster]
   foreach cell $cells {
-    lassign $cell kind place
-    dict incr counts $cluster,$kind
+    lassign $cell kind place free
+    if {$free} {
+      dict incr counts $cluster,$kind
+    }
     set x [expr {$x + [lindex $place 0]}]
     set y [expr {$y + [lindex $place 1]}]
   }
@@ -204,6 +260,14 @@ set lines [list \
   "The final layout holds $spare_total spare cells and $tie_total tie cells in [dict size $centres] clusters, one for\
 each [format %.0f $spare_pitch] um square of the core with logic. Every input of a spare cell is tied low through\
 its own tie cell, and every output is open. Distances are Manhattan, between cell centres, in um."]
+set used_spares [llength $used_rows]
+set used_ties [expr {[dict size $used] - $used_spares}]
+if {$used_spares > 0} {
+  lappend lines "" "Besides these, metal-only changes use $used_spares spare cells, listed in the last table with the\
+net that each now drives and its loads, and $used_ties tie cells still tie inputs of used cells. A tie\
+cell that ties nothing any more counts as unused. The other tables count only the unused cells, and\
+each cluster's nearest clock leaf is taken from its unused spare flops."
+}
 lappend lines {*}[table "Spare cells by kind" {kind cell count} $rows]
 
 set rows {}
@@ -218,8 +282,12 @@ lappend lines {*}[table "Spare cells by cluster" [concat {cluster x y} $order] $
 
 set rows {}
 dict for {cluster centre} $centres {
-  lassign [dict get $nearest_leaf $cluster] leaf length
-  lappend rows [list c$cluster "``$leaf``" [format %.1f $length]]
+  if {[dict exists $nearest_leaf $cluster]} {
+    lassign [dict get $nearest_leaf $cluster] leaf length
+    lappend rows [list c$cluster "``$leaf``" [format %.1f $length]]
+  } else {
+    lappend rows [list c$cluster "no unused spare flop" ""]
+  }
 }
 lappend lines {*}[table "Nearest free-running clock leaf of each cluster, from its nearest spare flop" {cluster leaf distance} $rows]
 
@@ -229,7 +297,11 @@ set rows [list \
   [list "cluster to its nearest free-running clock leaf" [lindex $leaf_worst 0] [format %.1f [lindex $leaf_worst 1]]]]
 lappend lines {*}[table "Greatest distances" {measure farthest distance} $rows]
 
+if {$used_spares > 0} {
+  lappend lines {*}[table "Used spare cells" {cell cluster kind drives loads} [lsort -index 0 $used_rows]]
+}
+
 set file [open $output w]
 puts $file [join $lines \n]
 close $file
-puts "spare inventory: $spare_total spare cells, $tie_total tie cells, [dict size $centres] clusters, written to $output"
+puts "spare inventory: $spare_total spare cells, $tie_total tie cells, [dict size $centres] clusters, $used_spares spare cells used, written to $output"

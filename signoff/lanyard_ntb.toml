@@ -1,17 +1,14 @@
-# The release part holds what follows its outline: the chip grid's feed points and any goal of its own.
-include = ["signoff/lanyard_ntb.limits.toml", "signoff/outline_$outline.toml", "signoff/power_window_$power_window.toml"]
-design = "design.json"
+# The outline part holds what follows the outline: the chip grid's feed points and any goal of its
+# own. The release part names the design description and the built files of the release, and for
+# a metal-only change the database that it must keep.
+include = ["signoff/lanyard_ntb.limits.toml", "signoff/outline_$outline.toml", "signoff/release_$release.toml", "signoff/power_window_$power_window.toml"]
 
-[files]
-synth = "build/synth/lanyard_ntb.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
-
-# The outline names the release part (make passes OUTLINE on). The macros' Liberty views
-# are the kit's. make spec-reading points macro_views at copies without
-# their power, for the specification-only reading of macro power in a power and drop run of its own.
+# The outline and the release name their parts (make passes OUTLINE and RELEASE on). The macros'
+# Liberty views are the kit's. make spec-reading points macro_views at copies without their power,
+# for the specification-only reading of macro power in a power and drop run of its own.
 [vars]
 outline = "1.1"
+release = "1.3"
 power_window = "burst"
 macro_views = "$FLOW_HOME/platforms/asap7/lib/NLDM"
 
@@ -127,7 +124,9 @@ stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into 16 chains in the layout; the RTL leaves scan_in unread and scan_out at 0"
 
 # OWN CHECKS
-# Each of the project's own checks must catch its bad input from tests/cases.
+# Each of the project's own checks must catch its bad input from tests/cases. The faults read
+# release 1.3's layout in build/flow, which make builds for either release: each judges an own
+# check on a bad input, and release 1.4 keeps release 1.3's placement, pins and macros.
 [[fault]]
 name = "floorplan_turned_macro"
 build = "cp tests/cases/floorplan_bad.def build/flow/5_place.def"
