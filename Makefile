@@ -69,7 +69,7 @@ include flow/handoff_checks.mk
 
 .DEFAULT_GOAL := flow
 .PHONY: synth floorplan scan pdn place cts route eco finish gds flow picture early signoff spec-reading whole-power clean FORCE
-.PHONY: eco-sources eco-synth eco-layout eco-finish eco-bench release-sources release-finish
+.PHONY: eco-sources eco-synth eco-layout eco-finish eco-bench eco-changes fill-paths release-sources release-finish
 
 synth: $(SYNTH_DIR)/$(TOP).v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -258,6 +258,23 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/final.key
 
 $(filter-out %.odb,$(ECO_OUTPUTS)): $(ECO_DIR)/final.odb ;
 
+# The nets whose wires the change altered, with their layers, and its new wires and vias, from the
+# DEFs before and after; the changed nets over the layout in two pictures (the die, and the area
+# of the new nets).
+eco-changes: $(ECO_DIR)/reports/changed_nets.txt $(ECO_DIR)/changed.png
+
+$(ECO_DIR)/reports/changed_nets.txt: $(ECO_DIR)/final.odb $(FLOW_DIR)/final.odb scripts/changed_wires.py
+	python3 scripts/changed_wires.py $(FLOW_DIR)/final.def $(ECO_DIR)/final.def $@ $(ECO_DIR)/reports/changed_wires.txt
+
+$(ECO_DIR)/changed.png: $(ECO_DIR)/reports/changed_nets.txt eco/picture.tcl
+	LAYOUT_DEF=$(ECO_DIR)/final.def ECO_NETS=$< LAYOUT_PICTURE=$@ LAYOUT_DETAIL=$(ECO_DIR)/changed_detail.png \
+	  $(PICTURE) eco/picture.tcl > $(ECO_LOG_DIR)/changed_picture.log 2>&1
+
+# The fill's condition into the cache memory wrappers' registers, which the macro slack check
+# does not time, on the release's final layout.
+fill-paths: release-finish
+	LAYOUT_DB=$(FINAL_DIR)/final.odb LAYOUT_SPEF=$(FINAL_SPEF) $(LAYOUT) eco/fill_paths.tcl 2>&1 | grep '^fill paths'
+
 # THE RELEASE
 # What the hand-off, the own checks and the equivalence check of the release need built.
 ifeq ($(RELEASE),1.4)
@@ -321,7 +338,8 @@ drc-draws:
 	    signoff run signoff/$(TOP).toml $(SIGNOFF_VARS) --only drc --seed $$seed -j 4 --out $(DRC_DRAWS_DIR)/$$seed || status=1; \
 	  cat $(DRC_DRAWS_DIR)/$$seed.time; \
 	done; \
-	python3 scripts/drc_draws.py $(addprefix $(DRC_DRAWS_DIR)/,$(DRC_SEEDS)) || status=1; \
+	$(if $(filter 1.4,$(RELEASE)),CHANGED_WIRES=$(ECO_DIR)/reports/changed_wires.txt) \
+	  python3 scripts/drc_draws.py $(addprefix $(DRC_DRAWS_DIR)/,$(DRC_SEEDS)) || status=1; \
 	exit $$status
 
 # The summary must fail on each bad draw of tests/cases: a failed drc check, a broken marker line

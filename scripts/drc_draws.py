@@ -1,5 +1,6 @@
 import json
 import math
+import os
 import re
 import sys
 from pathlib import Path
@@ -78,6 +79,31 @@ def window_of(path, xs, ys, margin=1.0):
     if reached[best] <= 0.5 * len(boxes) or np.count_nonzero(reached == reached[best]) > 1:
         raise ValueError(f"{path}: no single window holds its shapes")
     return int(best[0]), int(best[1])
+
+
+# Windows of a change's new wires
+def changed_windows(path, xs, ys):
+    if not path.is_file():
+        raise ValueError(f"no changed wires {path}")
+    windows = set()
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        try:
+            if len(words) != 5:
+                raise ValueError
+            left, bottom, right, top = (float(word) for word in words[1:])
+        except ValueError:
+            raise ValueError(f"{path}:{number}: unreadable changed wire line: {line!r}")
+        first_column = max(0, np.searchsorted(xs, left, side="right") - 1)
+        last_column = min(len(xs) - 2, np.searchsorted(xs, right, side="right") - 1)
+        first_row = max(0, np.searchsorted(ys, bottom, side="right") - 1)
+        last_row = min(len(ys) - 2, np.searchsorted(ys, top, side="right") - 1)
+        for column in range(first_column, last_column + 1):
+            for row in range(first_row, last_row + 1):
+                windows.add((int(column), int(row)))
+    if not windows:
+        raise ValueError(f"{path}: no changed wire")
+    return windows
 
 
 # One draw
@@ -199,6 +225,22 @@ def main():
         print(f"{row:3d} {first['ys'][row]:7.1f} {first['ys'][row + 1]:7.1f} {reached:7d} {columns:3d} {picks:5d}")
     least = sorted(shares)[:5]
     print("rows reached least: " + ", ".join(f"row {row} ({reached} of {columns})" for reached, row in least))
+
+    # Changed wires
+    # With CHANGED_WIRES naming a file of a metal-only change's new wires (layer and box in um a
+    # line), the windows that hold them, and which of them each draw and the union reached.
+    changed_path = os.environ.get("CHANGED_WIRES")
+    if changed_path:
+        try:
+            changed = changed_windows(Path(changed_path), first["xs"], first["ys"])
+        except ValueError as error:
+            fail(str(error))
+        else:
+            print(f"windows with changed wires: {len(changed)}, reached by the union: {len(changed & covered)}")
+            for draw in draws:
+                print(f"seed {draw['seed']}: {len(changed & draw['windows'])} windows with changed wires "
+                      f"{sorted(changed & draw['windows'])}")
+            print(f"not reached: {sorted(changed - covered)}")
     sys.exit(1 if failures else 0)
 
 

@@ -6,13 +6,15 @@ source scripts/steps.sh
 # The bench runs here too, since its white-box checks (the stall queue's capture) stay out of the
 # sign-off command's bench. The floorplan is judged on the placed layout, the scan chains, the
 # macro slack, the shift hold and the hold margin on the routed one, with its tree and parasitics. The checks start
-# after the steps named by $1 (placed layout) and $2 (routed layout), where CI builds them.
+# after the steps named by $1 (placed layout), $2 (routed layout) and $3 (release 1.4's patched
+# sources), where CI builds them.
 # RELEASE=1.4 judges release 1.4: the bench and the reset check on the patched copies of the
 # sources, and every layout check on the metal-only change's final layout, which keeps release
 # 1.3's placement, so the floorplan is judged there too. make passes RELEASE on.
 own_checks() {
     local placed=${1:+needs $1}
     local routed=${2:+needs $2}
+    local sources=${3:+needs $3}
     local bench=bench
     local placed_def=build/flow/5_place.def
     local final_def=build/flow/final.def
@@ -23,6 +25,7 @@ own_checks() {
             ;;
         1.4)
             bench=eco-bench
+            placed=$routed
             placed_def=build/eco/final.def
             final_def=build/eco/final.def
             final_spef=build/eco/final.spef
@@ -37,9 +40,9 @@ own_checks() {
     # The bench is compiled at -O1, as the sign-off command compiles its own. Make hands these
     # settings down to Verilator's makefile, and they halve the compile (274 s to 125 s on 4
     # cores). One large file of the model takes most of it, so 4 cores do as well as 8.
-    start_step bench 20 -- make $bench BENCH_JOBS=4 OPT_FAST=-O1 OPT_GLOBAL=-O1
+    start_step bench 20 $sources -- make $bench BENCH_JOBS=4 OPT_FAST=-O1 OPT_GLOBAL=-O1
 
-    start_step xcheck 10 -- make xcheck
+    start_step xcheck 10 $sources -- make xcheck
 
     start_step scanshift 15 $routed -- make scanshift
 

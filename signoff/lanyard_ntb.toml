@@ -170,6 +170,7 @@ name = "slvt_share"
 build = "cp tests/cases/slvt_bad.v build/synth/lanyard_ntb.v"
 command = "tclsh scripts/check_slvt.tcl build/synth/lanyard_ntb.v"
 says = "FAIL slvt"
+needs = ["build/synth/lanyard_ntb.v"]
 
 [[fault]]
 name = "shift_si_hold"
