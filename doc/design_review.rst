@@ -7,7 +7,8 @@ second reading of the plan added five cases (R2-1 to R2-5). The clock gates of t
 regfiles and the grid changes made at RTL freeze had a review of their own (R3-1 to R3-5), and so
 had the area recovery of release 1.1 before its work began (AR-1 to AR-5), and the power recovery
 of release 1.2, the memory clock gates, before its work began (PR-1 to PR-4), and release 1.3's
-spare cells, decap fill and port setup recovery (ER-1 to ER-10). Each row gives the
+spare cells, decap fill and port setup recovery (ER-1 to ER-10), and release 1.4's metal-only
+change, the ``CTRL`` register with ``FILL_OFF`` made from spares (EC-1 to EC-13). Each row gives the
 failing case, its severity, the fix now in the plan or the interface specification, and the test or run that covers
 it. Bench tests are runs of the testbench (``+test=NAME``) and the case label inside that run.
 
@@ -333,3 +334,97 @@ it. Bench tests are runs of the testbench (``+test=NAME``) and the case label in
      - minor
      - Each cluster holds two HB1xp67 and two HB3xp67.
      - the spare inventory
+   * - EC-1
+     - The used spare flops keep SE and SI tied, so once they count as registers the own scan checks find
+       an unchained scan flop and a constant SI, the scan description stops, and the fill enable's
+       cone loses capture coverage.
+     - serious
+     - Each used spare flop is stitched into a chain by metal (SE on the far flop's ``scan_en`` branch, SI
+       and QN between two neighbouring chain flops, the chain's inversion recorded), chains 1,626 to
+       1,628 flops, hold at FF on the new links kept above the ECO margin with the clusters' HB1.
+       Unused spares are found by their tied clock pin, not by name.
+     - the own scan and shift SI checks and the scan shift simulation on the ECO layout, the scan
+       description written from it (r21)
+   * - EC-2
+     - With only the RTL in ``eco/``, the new tests would change ``tb/`` in place, so CI's ``lock`` fails,
+       and after a lock update the ``CTRL`` test errs on release 1.3's RTL.
+     - serious
+     - The RTL change and every test change are one patch, ``eco/fill_off.patch``, applied to copies in
+       ``build/eco/src``; release 1.4's configuration names them through ``eco/design.json``;
+       ``rtl/``, ``tb/`` and ``design.json`` stay release 1.3's.
+     - CI at every landing; release 1.4's bench on the patched copies (r21)
+   * - EC-3
+     - ``make handoff`` compares the layout's spare inventory with one committed file, which can match only
+       one release.
+     - serious
+     - One inventory a release, ``doc/spare_inventory_1.3.rst`` and ``doc/spare_inventory_1.4.rst``, chosen
+       by ``RELEASE`` as the feed points are by ``OUTLINE``.
+     - ``make handoff`` of both releases
+   * - EC-4
+     - The fill condition lies on the paths into the cache memory wrappers' registers, which the macro
+       slack check does not time.
+     - minor
+     - The run record gives those endpoints' worst setup at SS beside release 1.3's
+       (``eco/fill_paths.tcl``).
+     - release 1.4's run record (r21)
+   * - EC-5
+     - A throughput figure for misses to distinct pages is the same at either ``FILL_OFF``, since such a
+       stream never hits.
+     - minor
+     - A stream that revisits a small set of pages runs at both values, each with a FIGURE.
+     - bench ``control``, its revisiting stream
+   * - EC-6
+     - The surviving control mutant (the window memory's memory-test write-data load enable inverted) had
+       no defined better test, and the sign-off bench sees the ports only.
+     - minor
+     - A memory test whose data changes in the first write cycle, a controller started again during a March
+       element, seen at the ports.
+     - bench ``bist_restart``; release 1.4's mutants (r21)
+   * - EC-7
+     - Each spare has one tie cell on all its inputs, not one for each input, so using one input cuts a
+       shared tie net.
+     - minor
+     - The used inputs are cut from the tie net, the unused stay on it, and the tie net is routed again.
+     - sign-off ``routing``, ``lvs``, ``frozen`` (r21)
+   * - EC-8
+     - M1 wiring was allowed to change while the plan allowed V1 to M7, and nothing proved the kept layers
+       unchanged.
+     - minor
+     - ``[frozen] layers`` lists V0, V7, M8, V8 and M9. M1 keeps every wire but gains the VIA12 landings of
+       the changed pins, which the plan states with its reason.
+     - sign-off ``frozen`` (r21)
+   * - EC-9
+     - White-box checks bound into the RTL hierarchy cannot run on the ECO netlist.
+     - minor
+     - Each check runs where it ran for release 1.3: white-box checks on the RTL, the rest on RTL and
+       netlist.
+     - release 1.4's bench and ``gatesim`` (r21)
+   * - EC-10
+     - The own checks read ``rtl/``, ``build/flow/final.def`` and its SPEF at fixed paths, so under release
+       1.4 they would judge release 1.3.
+     - minor
+     - They follow ``RELEASE``: the patched RTL and the ECO layout in ``build/eco``.
+     - the own checks of release 1.4's ``make signoff`` (r21)
+   * - EC-11
+     - A new address needs a 16-bit decode and a change of the error logic, beyond the plan's field-bit
+       case.
+     - minor
+     - The plan's table gains the case; release 1.4 took 15 gates and a flop for the decode, 2 for the
+       error answer and 5 for the read data, from clusters c15, c16, c20 and c21 by the register
+       block.
+     - the spare list of release 1.4's run record (r21)
+   * - EC-12
+     - A gate on the cache's fill input sits on ``fill_write``, whose fan-out reaches the macro input
+       paths; an OR at the stale condition is one gate off that fan-out but also drops the PTT's
+       way-candidate update.
+     - minor
+     - The fill is dropped as a stale one at the D of ``fill_stale``, where the path had more than 90 ps;
+       the entry's release follows ``fill_consume`` either way (plan, Release 1.4).
+     - bench ``control``; release 1.4's timing (r21)
+   * - EC-13
+     - The sign-off DRC samples 149 of 744 windows, favouring dense ones, so the changed wires' windows may
+       go unchecked.
+     - minor
+     - The run record says which windows with changed wires the sign-off draw and further draws reached;
+       the ``routing`` check covers the technology LEF's rules on every wire.
+     - release 1.4's run record (r21)

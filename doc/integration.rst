@@ -228,8 +228,10 @@ Sequences
        tester's clock edge, and ``scan_out`` is strobed 3 ns before the next one, counted from the
        mean clock arrival at the block's registers (``lanyard_ntb_shift.sdc``)
    * - scan chains
-     - 16 chains, ``scan_in[n]`` to ``scan_out[n]``: chains 3, 6, 9, 12 and 15 of 1,627 flops and
-       the other eleven of 1,626 (26,021 in all). The scan flops have only QN, so bits alternate
+     - 16 chains, ``scan_in[n]`` to ``scan_out[n]``: in release 1.4 chains 6 and 9 of 1,628 flops,
+       chains 3, 5, 12 and 15 of 1,627 and the other ten of 1,626 (26,024 in all, the three used
+       spare flops among them); in release 1.3 chains 3, 6, 9, 12 and 15 of 1,627 and the other
+       eleven of 1,626 (26,021). The scan flops have only QN, so bits alternate
        in polarity along a chain, and the scan description gives each flop's load and unload
        inversion
 
@@ -278,11 +280,16 @@ can be made in the metal layers alone (plan, Metal-only changes). Nothing of thi
 ports or in the timing views.
 
 - 1,200 spare cells stand in 40 clusters among the logic, one for each 28 um square of the core
-  that holds logic. Their names, and those of their 1,200 tie cells, begin with ``spare_``. Every
-  spare input is tied low through a ``TIELOx1`` of its own and every spare output is open.
-- The 120 spare flops (``SDFHx1``) have their clock pins tied, so they are on no scan chain and not
-  in the scan description. The chip's own check for registers without a clock will list these 120
-  clock pins. The block's flop lists and its hand-off constraint check leave a flop out by its
+  that holds logic. Their names, and those of their 1,200 tie cells, begin with ``spare_``. The
+  inputs of each spare are tied low through one ``TIELOx1`` of that spare's own, and an unused
+  spare's output is open.
+- Release 1.4 uses 41 of the spares for its ``CTRL`` register (plan, Release 1.4): three spare
+  flops are clocked registers on scan chains 5, 6 and 9, and 38 gates and buffers make the decode,
+  the write, the read and the fill's new condition. Their inputs are cut from their tie nets where
+  they are used, and the others stay tied. Their names still begin with ``spare_``.
+- The unused spare flops (``SDFHx1``) have their clock pins tied, so they are on no scan chain and
+  not in the scan description. The chip's own check for registers without a clock will list their
+  clock pins: 117 in release 1.4, 120 in release 1.3. The block's flop lists and its hand-off constraint check leave a flop out by its
   tied clock pin, not by its name, so a spare flop that a metal-only change clocks counts as a
   register of the design, and a register clock pin that is neither clocked nor constant still
   fails.
@@ -297,9 +304,12 @@ and ``make handoff`` of a release fails while its inventory differs from the lay
 inventory of a metal-only change lists the spares that it uses, with the net that each drives, and
 counts the rest. A change picks its cells from the nearest cluster, and connects a used spare
 flop's clock to the cluster's nearest free-running leaf, which has no clock gate between it and
-``clk``, unless the change needs a gated clock. Release 1.3's inventory:
+``clk``, unless the change needs a gated clock. Release 1.4's inventory, which lists its 41 used
+spares at the end:
 
-.. include:: spare_inventory_1.3.rst
+.. include:: spare_inventory_1.4.rst
+
+Release 1.3's inventory is ``doc/spare_inventory_1.3.rst``.
 
 What rests on estimates
 -----------------------

@@ -445,8 +445,17 @@ h2f at base 0x0100, f2h at base 0x0200.
      - [6:0] PTT entries in use, [23:16] headers held behind a waiting header: the 128 queue
        entries, the reads in flight and the four-entry head buffer (together at most four) and the head
        stage, so at most 133
+   * - 0x3C
+     - ``CTRL``
+     - RW
+     - [0] ``FILL_OFF``: no Translation Completion is written into the direction's translation
+       cache (below), 0 after reset. New in release 1.4
 
 Counters are 32 bits and wrap.
+
+``CTRL`` exists from release 1.4 on. Release 1.3, still the default build, does not list offset
+0x3C, so an access to 0x013C or 0x023C there answers with ``reg_err``. Every other address keeps
+its decode and its error outcome in both releases.
 
 Memory test numbering
 ~~~~~~~~~~~~~~~~~~~~~
@@ -520,6 +529,39 @@ Invalidation
 - A header that reads the cache after the clear misses, and gets a translation requested after the
   invalidation.
 
+Fills off (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``CTRL.FILL_OFF`` lets system software run one direction without cached translations, so that
+every header that does not hit takes the ATS path, for example while a fault in the translation
+cache or in invalidation handling is isolated, without new base layers. The other direction is not
+affected.
+
+While ``FILL_OFF`` is 1, no Translation Completion is written into that direction's translation
+cache:
+
+- Every header that waits on a request is still translated with its completion, or leaves with
+  error code 3 if it failed.
+- A later header to the same page misses. It merges into the PTT entry that holds the page while
+  there is one, and otherwise sends a new Translation Request. As at ``FILL_OFF`` 0, an entry is
+  held while a header that waits on it is still in the stall queue, and is released a few cycles
+  after the last one has left the queue and the fill slot has passed. A header that reaches the
+  PTT around that time may merge or request again. Such a header counts in ``CNT_MISSES`` and never
+  in ``CNT_HITS``.
+- Translations already in the cache keep hitting until an invalidation clears them. No way is
+  replaced, since nothing is written.
+- The fill still takes its slot and the entry is released when it would have been, so the cycle
+  timing is the same at either value. At ``FILL_OFF`` 0 the block behaves exactly as release 1.3.
+
+The cost is one Translation Request and one round trip for every visit to a page whose entry has
+been released, with every later header of the direction held behind it in order. Headers that
+reach a page while its entry is still held merge and cost nothing, so a stream that keeps a few
+pages' entries occupied runs as fast at either value. A stream that comes back to each page only
+after its entry has been released shows the whole cost, for example one that takes more pages in
+turn than the direction can hold headers (133). The testbench runs such a stream, all hits at
+``FILL_OFF`` 0, and reports its throughput at both values. A stream of misses to distinct pages
+costs the same at either value, since it never hits.
+
 Where requests meet
 -------------------
 
@@ -569,6 +611,23 @@ Where requests meet
    * - a ``SHIFT`` write and headers
      - the order is free for headers in the pipeline when the write is made; headers accepted after
        ``reg_ack`` use the new value. Software changes ``SHIFT`` with no headers in flight
+   * - a ``CTRL`` write and fills in flight (release 1.4)
+     - which value a fill obeys is free while the write is in progress; every fill whose slot comes
+       after ``reg_ack`` obeys the new value, which includes the fill of every completion received
+       after ``reg_ack``. The waiters of each completion are translated with it either way
+   * - an invalidation while ``FILL_OFF`` is 1
+     - the same as at ``FILL_OFF`` 0 (Invalidation above), since the cache clear and the stale
+       marks do not depend on it. A page cached before ``FILL_OFF`` rose misses once its clear is
+       done, and is not cached again while ``FILL_OFF`` stays 1
+   * - ``FILL_OFF`` set with cached entries of the page
+     - the cached entries keep hitting until an invalidation clears them
+   * - ``FILL_OFF`` cleared after misses to the page
+     - the page is not cached, since those completions were not written. Its next miss after its
+       entry is released requests again, and that completion fills as usual. Cached entries are not
+       touched by either write
+   * - ``MBIST_START`` for a controller that is running
+     - the controller starts March C- again from its first element and clears its group's done and
+       fail bits; compares of reads made before the start are dropped
    * - a window load and a commit to the same entry
      - register accesses are done one at a time, in order
    * - a register access during a core reset or its scrub

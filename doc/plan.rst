@@ -447,7 +447,10 @@ Metal-only changes
 Release 1.3 lays down base layers that later metal-only changes use: spare cells among the logic
 and decap cells in the empty sites. A change after tape-out may then touch V1 to M7, the block's own
 routing layers, and keeps every device, the outline, the pins and the M7 supply straps. M8 and M9
-belong to the chip grid and are never touched.
+belong to the chip grid and are never touched. M1 keeps every wire, but it gains and loses the
+landings of V1 vias: the router reaches each cell pin with a VIA12, whose lower enclosure lies on
+M1, so every pin that a change connects, and every pin of a net that it routes again, has its via
+landing drawn anew. A change therefore touches the M1 mask at via landings only.
 
 Spare cells
 ~~~~~~~~~~~
@@ -461,6 +464,9 @@ We size the spares from the changes that this block can be expected to need afte
      - what it takes
    * - a control bit or a field bit added in the register block or a direction's registers
      - a flop, two AO22 and an inverter as its load mux, and a NAND2 or NOR2 into the read data
+   * - a new register address, with its decode, its error outcome and its read data
+     - about 15 gates for the 16-bit decode and a flop for its select, 2 for the error answer and
+       3 to 5 for the read data (release 1.4 took 15, 2 and 5)
    * - a changed condition in a pipeline stage's control
      - a flop and two to four gates (NAND2, NOR2, AOI21, OAI21, inverters)
    * - an enable inverted, qualified or gated
@@ -485,13 +491,15 @@ RVT. The customary share is 1 to 2% of the placed cells.
   28 um squares and counts the placed logic cells in each, and every square with 50 or more gets a
   cluster. The spares go in after the scan chains are stitched and before the clock tree and
   repair, and are legalized with the design.
-- Ties. Every spare input, a spare flop's D, SI, SE and CLK included, is tied through a TIELOx1
-  of its own, which a metal change can leave or cut; every output is open. The spares, their tie
+- Ties. Every input of a spare, a spare flop's D, SI, SE and CLK included, is tied through one
+  TIELOx1 that belongs to that spare alone. A change cuts the inputs that it uses from the tie net
+  and leaves the others on it; every output is open until a change uses it. The spares, their tie
   cells and tie nets carry ``dont_touch``, so repair, resizing and the ECO stage keep them, and every
   stage summary counts them. All their names begin with ``spare_``.
 - Clock. A spare flop's clock pin is tied, so the tree builder never sees it, the scan chains leave
-  it out and the timer gives it no arrival. Every flop list of the flow and of the hand-off leaves
-  the spares out by their prefix. A change that uses a spare flop connects its clock to the nearest
+  it out and the timer gives it no arrival. Every flop list of the flow, the hand-off and the own
+  checks leaves out the spare flops whose clock pin is tied, found by that pin and not by the
+  name, so a spare flop that a change clocks counts as a register of the design. A change that uses a spare flop connects its clock to the nearest
   leaf of the flops' tree that has no clock gate between it and the clock port, or to a leaf of the
   gate whose enable the change needs. The register block's capture, staging and holding registers
   and each PTT entry's registers sit behind gates, so their leaves serve only changes under the
@@ -521,7 +529,50 @@ Making a metal-only change
   everything else in place.
 - The patched netlist is proved equal to the patched RTL by the equivalence check, and the change
   gets a sign-off configuration of its own with the same limits, a ``[frozen]`` table that keeps
-  every layer below V1 and the placement of every cell, and its own targets.
+  the base layers (every cell, fill included, in its place), the pins and the outline, and proves
+  V0, V7, M8, V8 and M9 unchanged. M1 cannot be listed, since its via landings change as said above.
+
+Release 1.4: cache fills off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds a ``CTRL`` register to each direction (interface specification, Registers), whose
+``FILL_OFF`` bit stops Translation Completions from being written into that direction's
+translation cache. It is made from 41 spares of release 1.3's layout by ``eco/fill_off.tcl``, and
+the RTL and bench change is ``eco/fill_off.patch``.
+
+- Fill gate. The fill is dropped as a stale one: the bit joins the stale term at the D of each
+  direction's ``fill_stale`` flop, as an AO22 with its second pair tied, ahead of the NOR2 with the
+  reset. The fill's slot, the entry's release after the slot and the recent-fill bypass follow
+  unchanged, and the PTT's way-candidate update is dropped with the write, as for a stale fill.
+  The other place, a gate on the cache's fill input, would sit on ``fill_write``, whose fan-out
+  reaches the wrapper registers ahead of every cache memory (89.1 ps of setup at SS in h2f on
+  release 1.3); the stale flop's D path had 100 ps or more and is the one that gets the gate.
+- Decode. The address is decoded from the held address registers into a flop of its own, like the
+  select: 5 NAND2 on the zero bits, 2 NOR2 on the one bits and an XOR2 on bits 9 and 8, then 7 gates
+  to one output, 15 in all. The decode of release 1.3 has no term for ``0x3C`` and makes the access
+  an error, so the control select clears the error at the answer flop (a NOR2) instead of changing
+  the decode.
+- Write and read. The write enable is ``EXECUTE`` (the answer gate's enable), the write bit and the
+  select (4 gates), split by direction (2 gates). Each ``FILL_OFF`` flop has an AO22 load mux with an
+  inverter and a NOR2 with the nearest net of the core reset's tree. For the read, an OAI21 takes the
+  place of the NOR2 that ends bit 0 of the read value, with the control term as its third input, so
+  the term bypasses the zeroing of errors; the NOR2 keeps its inputs and drives nothing.
+- Timing. The OAI21 stands about 11 um from the AND5 ahead of it, which cost the answer flop of
+  bit 0 about 35 ps. That flop now takes its clock through the nearest spare BUFx4, a later capture
+  that leaves its D path 37 ps at SS, and its SI, 8.8 ps at FF once its clock is later, gets an HB1.
+- Choice of spares. Each gate takes the nearest free spare of its kind to the centre of the cells
+  that drive it and of any fixed load, in the order of the script. A NAND2 may be an OAI21 and a
+  NOR2 an AOI21 with the first input on both A pins, and an AND2 is an AO22 with its second pair
+  left on the tie net. The three flops stand by the register block, in clusters c15 and c20, so
+  only ``FILL_OFF``'s output runs on, about 50 um, to each direction's stale flop.
+- Clock and scan. Each flop takes the nearest leaf of the flops' tree with no clock gate above it,
+  and enters the nearest chain link on a free-running leaf, in a chain that the change has not
+  lengthened yet: the link's SI net moves to the flop's SI, the flop's QN drives the far flop's SI,
+  and the flop's SE takes the far flop's ``scan_en`` branch. Chains are 1,626 to 1,628 flops. A new
+  link under the ECO stage's hold margin at FF gets an HB1 of the nearest cluster.
+- Routing. The touched nets lose their wires and are routed again with everything else in place,
+  in two rounds (the hold buffers come after the first), and the router reroutes neighbours only
+  where it must. The run record lists the nets whose wires changed.
 
 Size
 ----
