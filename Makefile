@@ -9,11 +9,11 @@ TOP := lanyard_ntb
 OUTLINE ?= 1.1
 export OUTLINE
 SETTINGS := flow/settings.tcl flow/outline_$(OUTLINE).tcl
-# Release 1.3 is built by the flow alone. Release 1.4 is a metal-only change on release 1.3's final
-# layout: its RTL and test change is a patch that make applies to copies of the sources, and its
-# layout change a script on that database (eco/). make RELEASE=1.4 builds release 1.3's database
-# first, then the change on it.
-RELEASE ?= 1.3
+# Release 1.3 is built by the flow alone. Release 1.4, the default, is a metal-only change on
+# release 1.3's final layout: its RTL and test change is a patch that make applies to copies of the
+# sources, and its layout change a script on that database (eco/). make builds release 1.3's
+# database first, then the change on it. make RELEASE=1.3 judges release 1.3 alone.
+RELEASE ?= 1.4
 export RELEASE
 ifeq ($(filter 1.3 1.4,$(RELEASE)),)
 $(error RELEASE is 1.3 or 1.4, not $(RELEASE))
@@ -300,7 +300,7 @@ SIGNOFF_CLEAN := $(SYNTH_DIR) $(FLOW_DIR) $(HANDOFF_DIR)$(if $(filter 1.4,$(RELE
 signoff:
 	rm -rf $(SIGNOFF_CLEAN)
 	$(MAKE) flow
-	$(if $(filter 1.4,$(RELEASE)),$(MAKE) eco-finish eco-synth)
+	$(if $(filter 1.4,$(RELEASE)),$(MAKE) eco-finish eco-synth eco-changes)
 	$(MAKE) handoff
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) || status=1; \

@@ -8,7 +8,7 @@ include = ["signoff/lanyard_ntb.limits.toml", "signoff/outline_$outline.toml", "
 # for the specification-only reading of macro power in a power and drop run of its own.
 [vars]
 outline = "1.1"
-release = "1.3"
+release = "1.4"
 power_window = "burst"
 macro_views = "$FLOW_HOME/platforms/asap7/lib/NLDM"
 

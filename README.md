@@ -22,6 +22,11 @@ empty folder if wanted, and run `make signoff RECORD=1`, then `signoff run signo
 --release`. The layout is the same at every run of one commit. On later commits `make OUTLINE=1.0`
 builds release 1.0's outline again, but its sign-off belongs to its own commit.
 
+Release 1.4 is a metal-only change on release 1.3's final layout, and `make RELEASE=1.4` (the
+default) builds release 1.3's database first and then the change on it (`eco/`). Release 1.3 is
+built again from the present commit with `make signoff RELEASE=1.3` and `signoff run
+signoff/lanyard_ntb.toml -D release=1.3`, whose final layout is the same as at its own commit.
+
 Release 1.3 is the present one: release 1.2's outline, pins, chip grid, RTL and interface, with
 base layers ready for metal-only changes. 1,200 spare cells stand in 40 clusters among the logic
 (flops, gates, buffers and hold buffers, every input tied through a tie cell of its own), and the
@@ -152,7 +157,12 @@ and SLVT share.
 | `make spare-inventory` | writes the integration notes' spare inventory again from the final layout |
 | `make drc-draws` | the sign-off DRC in further draws of its windows (`DRC_SEEDS`), a folder each in `build/drc_draws/`, and the share of the die that they reach together |
 | `make OUTLINE=1.0 flow` | release 1.0's outline, grid and cells on the present RTL; the default is release 1.1's outline, which releases 1.2 and 1.3 keep (`flow/outline_*.tcl`) |
-| `make bench` | the testbench in Verilator, every run |
+| `make eco-finish`, `make eco-synth` | release 1.4's changed layout, GDS and picture in `build/eco/`, and the synthesis of its patched RTL, against which the sign-off command proves the changed netlist |
+| `make eco-sources`, `make eco-bench` | the patched copies of `design.json`, `rtl/` and `tb/` in `build/eco/src/`, and release 1.4's testbench on them |
+| `make eco-changes` | the nets whose wires the change altered, its new wires, and pictures of the changed nets |
+| `make fill-paths` | setup at SS of the fill's condition into the cache memory wrappers' registers |
+| `make RELEASE=1.3 ...` | any target for release 1.3 (its RTL, bench, layout, hand-off and sign-off part) |
+| `make bench` | the locked testbench of `tb/` in Verilator on `rtl/`, every run |
 | `make equiv` | the final netlist proved equal to the RTL |
 | `make xcheck`, `make scanshift` | the four-state reset check and the scan shift simulation |
 | `make model` | the Murphi models of the protocol (outside CI, needs the rumur package) |
@@ -172,7 +182,8 @@ Each stage of the flow keeps its database and reruns only when the content of it
 
 | folder | content |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL of release 1.3, one module per file |
+| `eco/` | release 1.4: the RTL and test patch, its design description and the metal-only change's layout scripts |
 | `tb/` | testbench, reference model, macro models |
 | `tests/cases/` | inputs of the project's own checks, good and bad |
 | `model/` | Murphi models of the protocol |
