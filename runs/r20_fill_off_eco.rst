@@ -145,3 +145,35 @@ A scratch configuration with release 1.4's files ran the sign-off command's ``fr
   RTL, with the stages of release 1.3's synthesis as hints (680 s) or of the patched synthesis
   (670 s): it found no partner for the three spare flops, which keep their spare names, and ran out
   of its 900 s budget. The sign-off command's ``equiv`` and ``rtl`` proved the netlist, and stand.
+
+Whole sign-off of the candidate
+-------------------------------
+
+Commit a705bf3 (release 1.4 behind ``RELEASE``), on release 1.3's database rebuilt from the
+repository: ``make RELEASE=1.4 handoff`` (13 minutes, every view built from the changed layout and
+passing its check, release 1.4's spare inventory equal to the layout's, the abstract byte-equal to
+r19's), then ``signoff run signoff/lanyard_ntb.toml -D release=1.4 -j 8`` (54 minutes) and the own
+checks under ``RELEASE=1.4`` (11 of 11 passed). The sign-off command passed 29 checks, frozen
+included, and failed two::
+
+    PASS  frozen       8 of 8 items passed, 212 s
+    PASS  equiv        6 of 6 items passed, 768 s
+    PASS  rtl          6 of 6 items passed, 785 s
+    PASS  mutants      2 of 2 items passed, 2564 s
+    ERROR faults       19 of 20 items passed, 644 s
+            error slvt_share: the command fails without the fault: FAIL slvt: no readable netlist given (build/synth/lanyard_ntb.v)
+    FAIL  record       24 of 26 items passed, 0 s
+            fail listed: 4 figures are not in runs/signoff.csv (--record writes them): bench_f2h_revisit_rate_fill_off, ...
+
+- ``faults``: the project is over 3 GB, so the command copies a built file of over 1 MB into a
+  fault's copy only if the run reads it or the fault lists it under ``needs``. Release 1.4's run
+  reads the patched synthesis, not release 1.3's netlist, which the SLVT fault damages and checks.
+  The fault now lists that netlist (commit 59492b5).
+- ``record``: the new bench figures and one more excepted endpoint than r19 recorded are release
+  1.4's own; the release run records them with ``--record``.
+
+Mutant 92 of the control draw, the survivor of releases 1.2 and 1.3 (the window memory's memory
+test write enable of its write data register inverted), was caught by the new ``bist_restart``
+run: control 20 of 20. The sign-off DRC draw and two further draws (seeds 11 and 12, each passing)
+reached 35 of the 39 windows that hold changed wires (26 in the sign-off draw); windows (10, 9),
+(12, 8), (14, 13) and (15, 13) were not drawn.
