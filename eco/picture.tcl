@@ -23,7 +23,7 @@ set changed {}
 set names [open $::env(ECO_NETS)]
 foreach line [split [read $names] "\n"] {
   if {[llength $line]} {
-    lappend changed [lindex $line end]
+    lappend changed [lindex $line 0]
   }
 }
 close $names
