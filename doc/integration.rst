@@ -94,7 +94,7 @@ Insertion delay and the port registers
 
 The chip's tree must clock the flops at the far end of each port at the block's port registers'
 arrival, since the port budgets count from there. The figures are from the hand-off timing check
-on release 1.3's layout (run r19), all without derates and behind the constraints'
+on release 1.4's layout (run r21), all without derates and behind the constraints'
 driving cell of ``clk`` (``BUFx4``): the models' insertion delay as the models give it, and the arrivals at the block's
 registers in its own timing. The model's insertion agrees with the block's own within 3.3 ps.
 
@@ -105,17 +105,17 @@ registers in its own timing. The model's insertion agrees with the block's own w
      - SS (ps)
      - FF (ps)
    * - ``clk`` insertion in the model, earliest to latest
-     - 219.3 to 452.4
-     - 146.2 to 257.4
+     - 219.4 to 482.5
+     - 146.2 to 270.2
    * - ``clk`` at the host port registers (654), mean
      - 425.7
      - 241.6
    * - ``clk`` at the fabric port registers (654), mean
      - 425.1
      - 241.6
-   * - ``clk`` at all 25,937 registers, earliest to latest (mean)
-     - 386.5 to 471.5 (427.0)
-     - 218.9 to 267.0 (241.6)
+   * - ``clk`` at all 25,940 registers, earliest to latest (mean)
+     - 386.6 to 503.2 (427.0)
+     - 218.9 to 280.4 (241.6)
    * - ``clk`` at the 46 macros, earliest to latest (mean)
      - 205.5 to 283.1 (238.8)
      - 136.0 to 177.7 (154.2)
@@ -123,11 +123,13 @@ registers in its own timing. The model's insertion agrees with the block's own w
      - 119.0 to 126.9
      - 69.1 to 74.9
    * - ``reg_clk`` at the 84 register port registers, mean
-     - 122.7
-     - 71.0
+     - 122.8
+     - 71.1
 
 Against release 1.2 the port registers' mean arrival is about 40 ps earlier at SS and 7 ps earlier
-at FF, since both trees now take SLVT buffers (run r18). The 120 spare flops have tied clocks and
+at FF, since both trees now take SLVT buffers (run r18). The latest register, at 503.2 ps at SS,
+is the answer flop of read data bit 0, which release 1.4 clocks through a spare buffer (plan,
+Release 1.4); release 1.3's latest was 471.5 ps. The 117 unused spare flops have tied clocks and
 are in none of these figures. The macros' arrivals are their clock pins', behind the memory clock
 gates.
 
@@ -140,10 +142,11 @@ Hold margin kept for integration
 
 Every mode holds at least 10 ps at FF in the block's own timing (the plan, Hold margin for
 integration): the models read hold at most a few ps more optimistic than the block itself, and flat
-timing at the top reads hold inside a block up to 6 ps worse than alone. On release 1.3's layout (run r19)
-the worst hold at FF was 12.8, 12.8 and 12.9 ps in func, bist and shift in the project's hold margin
-check, and 13.0, 13.0 and 12.3 ps in the sign-off timing, and the models' hold arcs were at most
-3.3 ps optimistic at FF and 5.1 ps at SS (the hand-off timing check; release 1.2: 2.7 and 4.5 ps).
+timing at the top reads hold inside a block up to 6 ps worse than alone. On release 1.4's layout (run r21)
+the worst hold at FF is 16.3, 16.3 and 12.9 ps in func, bist and shift in the project's hold margin
+check, and 13.2, 13.2 and 12.9 ps in the sign-off timing, and the models' hold arcs are at most
+3.4 ps optimistic at FF and 5.1 ps at SS (the hand-off timing check). Release 1.3 (run r19) gave
+12.8, 12.8 and 12.9 ps, 13.0, 13.0 and 12.3 ps, and 3.3 and 5.1 ps.
 The most optimistic arcs at SS are fabric ATS inputs and the register port's inputs, whose short
 paths sit right behind the ports. A port input's hold check launches from the register that the
 constraints take as the mean arrival, and each timer picks its own, so the block's own readings of
@@ -166,10 +169,11 @@ in the chip's own timing with its derates.
 
 The block meets hold against an input that changes at the mean arrival, so every input path carries
 delay: 886 hold cells stand behind the input ports in release 1.3 (1,044 in release 1.2, 846 in
-release 1.1). This costs setup at SS. In release 1.3's sign-off timing (run r19) the worst setup
+release 1.1), and release 1.4 keeps them. This costs setup at SS. In release 1.4's sign-off timing
+(run r21), as in release 1.3's (r19), the worst setup
 paths are fabric inputs into ``u_f2h.u_ingress.a_header`` and ``u_h2f.u_ats_rx.itag_select``, at
 +25.8 ps and +26.0 ps, where hold cells take 128 and 76 ps of the 336.7 ps that the 330 ps budget
-leaves; the worst hold at FF in func is at the scan input ``scan_in[1]`` (13.0 ps). A chip that
+leaves; the worst hold at FF in func is at the scan input ``scan_in[1]`` (13.2 ps). A chip that
 guarantees a minimum input delay above 0 gives the block that much setup back, but the block's
 views assume 0.
 
@@ -238,7 +242,7 @@ Sequences
 Power and drop
 --------------
 
-Figures of release 1.3 (run r19) at TT, 0.7 V, from the sign-off power and static drop analysis of
+Figures of release 1.4 (run r21) at TT, 0.7 V, from the sign-off power and static drop analysis of
 the bench's workload run, with the chip grid above. The whole workload's figure, the same power
 check with no window (``make whole-power``), was measured on release 1.2's layout (run r16) and not
 run again:
@@ -263,7 +267,7 @@ The busiest window is the workload's miss burst, in which every stall queue regf
 reads in about 96% of the cycles and every cache memory is accessed in 96 to 99% of them; the drop
 is signed off there, and the block's share of each rail is 2.5%. The worst VDD point lies at the
 write port clock gate of an f2h stall queue regfile, beside the west column, and the worst VSS
-point at an f2h cache tag memory. Release 1.2 gave 331.6 mW and 1.15% / 1.13% on the same grid;
+point at an f2h cache tag memory. Release 1.3 (r19) gave the same figures to the first decimal. Release 1.2 gave 331.6 mW and 1.15% / 1.13% on the same grid;
 the spare cells and their tie cells take under 0.05 mW, and the decap cells, which have no Liberty
 view, are in none of these figures. Release 1.1 gave 359.4 mW in the burst and 324.4 mW over the
 whole workload, with 1.99% / 2.01%: from release 1.2 each cache and window memory is clocked only

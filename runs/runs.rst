@@ -214,7 +214,30 @@ it ran. Each run that decided something has a record beside this table.
      - 0
      - 0
      - 101,650, 16,954
+   * - r20
+     - a787bf9 to a705bf3
+     - release 1.4's change mapped onto spares on r19's database, six trials; the candidate's whole
+       sign-off: 29 checks passed, frozen, equiv and rtl among them, faults (one fault's netlist not
+       copied) and record (new figures) failed
+     - +25.8 (new endpoints +37.2)
+     - 0
+     - +12.9 (new endpoints +16.3)
+     - 
+     - 0
+     - 0
+     - 101,650, 16,954
+   * - r21
+     - 391ec8d (release 1.4)
+     - release: whole sign-off and ``--release``, SIGNOFF PASS, frozen passing, DRC draws on the
+       changed wires' windows
+     - +25.8
+     - 0
+     - +13.2 (+12.9 in shift)
+     - 
+     - 0
+     - 0
+     - 101,650, 16,954
 
-``layout.png`` is the flow's ``build/flow/final.png`` of r19, reduced three times by
-``scripts/shrink_picture.py``. ``signoff.csv`` holds the figures that r19 recorded with
+``layout.png`` is release 1.4's ``build/eco/final.png`` of r21, reduced three times by
+``scripts/shrink_picture.py``. ``signoff.csv`` holds the figures that r21 recorded with
 ``--record``, against which the sign-off command's ``record`` check compares later runs.

@@ -16,6 +16,7 @@ Translation Requests. It is one flat level in ASAP7 with 46 SRAM macros.
 | 1.1 | b110950 | 235.332 x 305.910 um, 71,990 um2 | [runs/r15_release.rst](runs/r15_release.rst) |
 | 1.2 | ee6843f | 235.332 x 305.910 um, 71,990 um2 (release 1.1's outline) | [runs/r17_release.rst](runs/r17_release.rst) |
 | 1.3 | 860f615 | 235.332 x 305.910 um, 71,990 um2 (release 1.1's outline) | [runs/r19_release.rst](runs/r19_release.rst) |
+| 1.4 | 391ec8d | release 1.3's base layers, with a metal-only change | [runs/r21_release.rst](runs/r21_release.rst) |
 
 A release is built from its commit: clone the repository, check out the commit, link `build/` to an
 empty folder if wanted, and run `make signoff RECORD=1`, then `signoff run signoff/lanyard_ntb.toml
@@ -27,17 +28,23 @@ default) builds release 1.3's database first and then the change on it (`eco/`).
 built again from the present commit with `make signoff RELEASE=1.3` and `signoff run
 signoff/lanyard_ntb.toml -D release=1.3`, whose final layout is the same as at its own commit.
 
-Release 1.3 is the present one: release 1.2's outline, pins, chip grid, RTL and interface, with
-base layers ready for metal-only changes. 1,200 spare cells stand in 40 clusters among the logic
-(flops, gates, buffers and hold buffers, every input tied through a tie cell of its own), and the
-empty sites hold 49,207 decap cells ahead of the fillers, placed before detailed routing. Both clock
-trees now take their buffers from the SLVT library: on release 1.2's layout the tree builder had
-picked RVT buffers, and its flops' tree came out two levels deeper and about 100 ps later, which
-the fabric inputs pay for through the timing derate on the whole latency (run r18); setup at SS is
-back to +25.8 ps from release 1.2's +16.7 ps. Its release run r19, from a fresh clone of
-860f615, gave SIGNOFF PASS in `make signoff RECORD=1` with every own check passing and every
-hand-off view passing its check against the layout, and then passed `signoff run --release` with
-nothing open. The commits after 860f615 change only documents and run records.
+Release 1.4 is the present one: a metal-only change on release 1.3's base layers. Each direction
+gains a `CTRL` register whose `FILL_OFF` bit stops Translation Completions from being written into
+its translation cache, so that system software can run a direction without cached translations
+(interface specification, Fills off). The change is mapped by hand onto 41 of release 1.3's spare
+cells by `eco/fill_off.tcl` on release 1.3's final database, with every cell, the outline, the pins
+and the chip grid unchanged; only wires and vias on V1 to M7 change, with the VIA12 landings that
+they put on M1 (plan, Release 1.4: cache fills off). The RTL and test change is one patch,
+`eco/fill_off.patch`, that make applies to copies of `rtl/` and `tb/`, which stay release 1.3's and
+locked. Its release run r21, from a fresh clone of 391ec8d, gave SIGNOFF PASS in `make signoff
+RECORD=1` with the frozen check passing (no cell added, removed, resized or moved; 139 nets with
+changed wires), the changed netlist proved equal to the patched RTL, every own check passing and
+every hand-off view passing its check, and then passed `signoff run --release` with nothing open.
+The commits after 391ec8d change only documents and run records.
+
+Release 1.3 (860f615) laid down those base layers: 1,200 spare cells in 40 clusters and 49,207
+decap cells, with both clock trees on SLVT buffers (r19). Its layout is built again on later
+commits with `make RELEASE=1.3`, with the same final DEF.
 
 Release 1.2 (ee6843f) clocks each cache and window memory only in the cycles that access it, for
 power (331.6 mW in the miss burst against release 1.1's 359.4 mW), and stays signed off at its own
@@ -52,68 +59,78 @@ how to place, feed, clock, reset and test the eight copies.
 
 ## Targets and results
 
-Figures at the slow corner (SS) for setup and the fast corner (FF) for hold, from release 1.3's
-release run r19, with release 1.2's (r17) beside them. Run records are in [runs/](runs/runs.rst).
+Figures at the slow corner (SS) for setup and the fast corner (FF) for hold, from release 1.4's
+release run r21, with release 1.3's (r19) beside them. Run records are in [runs/](runs/runs.rst).
 
-| target | specification | release 1.3 (r19) | release 1.2 (r17) |
+| target | specification | release 1.4 (r21) | release 1.3 (r19) |
 |---|---|---|---|
-| clock | 666.7 ps (1.5 GHz) | setup +25.8 ps at SS in func and bist; shift at 10 ns, +5.1 ns | +16.7 ps |
-| hold | 8 ps uncertainty, SS, TT and FF | +13.0 ps at FF in func and bist, +12.3 ps in shift; +14.5 ps at TT (shift +24.9), +16.7 ps at SS (shift +21.3) | +13.8 ps at FF in every mode |
-| hold margin kept for integration | 10 ps at FF in every mode (plan) | sign-off 13.0 / 13.0 / 12.3 ps; own check 12.8, 12.8, 12.9 ps | 13.8 ps; own check 13.9 ps |
-| timing models against the block | within the integration margin | hold at most +3.3 ps optimistic at FF, +5.1 ps at SS; insertion within 3.3 ps | +2.7 / +4.5 ps |
+| clock | 666.7 ps (1.5 GHz) | setup +25.8 ps at SS in func and bist (the same fabric input path); shift at 10 ns, +5.1 ns; the change's own endpoints +37.2 ps or more | +25.8 ps |
+| hold | 8 ps uncertainty, SS, TT and FF | +13.2 ps at FF in func and bist, +12.9 ps in shift; +16.0 ps at TT (shift +24.9), +16.7 ps at SS (shift +21.3) | +13.0 / +12.3 ps at FF |
+| hold margin kept for integration | 10 ps at FF in every mode (plan) | sign-off 13.2 / 13.2 / 12.9 ps; own check 16.3, 16.3, 12.9 ps | 13.0 / 13.0 / 12.3; 12.8, 12.8, 12.9 ps |
+| timing models against the block | within the integration margin | hold at most +3.4 ps optimistic at FF, +5.1 ps at SS; insertion within 3.3 ps | +3.3 / +5.1 ps |
 | port budgets | 270 ps host, 330 ps fabric, 1.6 ns register port | met (sign-off `sdc`, `slack`, `clocks`) | met |
-| port registers | within 30 ps of the mean clock arrival | 7.8 ps at SS | 18.6 ps |
+| port registers | within 30 ps of the mean clock arrival | 7.8 ps at SS | 7.8 ps |
 | hit throughput | 1 header per cycle per direction | 1.0000 both directions, also with the stall queue occupied | same |
 | throughput, one invalidation per 64 cycles | at least 0.95 | 0.9686 both directions | same |
 | hit latency | at most 8 cycles | 7 cycles both directions | same |
+| revisiting stream, `FILL_OFF` 0 and 1 (reported, not a goal) | release 1.4 | 1.0000 and 0.1348 (h2f), 1.0000 and 0.1344 (f2h) headers per cycle | no `CTRL` |
 | March C- on all 46 macros | within 20,000 cycles | 2,577 cycles, every macro done, no fail | same |
-| SLVT share | at most 35% of cells | 9.7% | 9.1% |
-| macro path setup slack | at least 30 ps | 79.1 ps at SS | 74.8 ps |
-| scan | 16 chains within 10% | 16 chains of 1,626 or 1,627 flops, each shifted through; the 120 spare flops on none | same |
-| utilization | 66% at RTL freeze, aspect 1.3 | 74.3% against the outline's 73.3% +/- 3, aspect 1.300 | 74.0% |
+| SLVT share | at most 35% of cells | 9.7% | 9.7% |
+| macro path setup slack | at least 30 ps | 79.1 ps at SS | 79.1 ps |
+| scan | 16 chains within 10% | 16 chains of 1,626 to 1,628 flops (26,024, the three used spare flops among them), each shifted through | 1,626 or 1,627 (26,021) |
+| utilization | 66% at RTL freeze, aspect 1.3 | 75.3% against the outline's 73.3% +/- 3, read by the floorplan check on the final changed layout, with the tree and hold cells (release 1.3's read its placed layout), aspect 1.300 | 74.3% |
 | die area | release 1.1: at most 72,000 um2 (10% below release 1.0) | 71,990 um2, 235.332 x 305.910 um | same |
-| power | release 1.2: at most 335 mW in the miss burst | 330.6 mW in the burst | 331.6 mW |
-| static IR drop | 3% per rail; the block keeps 2.5% (integration notes) | 1.31% VDD, 1.13% VSS at the miss burst, chip grid at 25.6 um | 1.15% / 1.13% |
-| cells | about 82,000 | 86,537 synthesized at 26 PTT entries; 101,650 placed, of which 3,923 hold cells and 2,400 spare and tie cells | 86,537; 100,313, 4,426 |
-| spare cells and decap | release 1.3: spares for metal-only changes, decap in the empty sites | 1,200 spares in 40 clusters; 49,207 decap cells, 90.3% of the filled sites | none |
-| mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | 30 of 30, 19 of 20 (one survivor, below); 98.8% lines, 98.5% branches | same |
+| power | release 1.2: at most 335 mW in the miss burst | 330.6 mW in the burst | 330.6 mW |
+| static IR drop | 3% per rail; the block keeps 2.5% (integration notes) | 1.31% VDD, 1.13% VSS at the miss burst | same |
+| cells | about 82,000 | 101,650 placed, the same cells as release 1.3; the patched RTL synthesizes to 86,457 | 86,537; 101,650 |
+| metal-only change | release 1.4: spares only, base layers frozen | 41 spares used; `frozen` passes: 0 cells added, removed, resized or moved, 139 nets rerouted, V0, V7, M8, V8 and M9 unchanged | none |
+| mutants and coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | 30 of 30, 20 of 20 (mutant 92 caught by the new memory test restart); 98.8% lines, 98.5% branches | 30 of 30, 19 of 20; 98.8% / 98.5% |
 
 ## Status
 
 Closed: the RTL at `PTT_ENTRIES` = 26 and its freeze, with release 1.2's change of the memory
-wrappers and the window enable for power (the plan, Clocks and Power); the testbench (ten runs,
-all passing); both protocol models; the flow from synthesis to GDS at full size with every mode
-timed and repaired at SS and FF and no router marker; equivalence of the final netlist with the
-RTL; the hand-off views with their checks; the integration notes; releases 1.0 (r12), 1.1 (r15),
-1.2 (r17) and 1.3 (r19). Release 1.3 adds the base layers for metal-only changes (spare cells with
-their inventory in the integration notes, decap fill ahead of detailed routing; the plan,
-Metal-only changes), and the cause of release 1.2's setup loss at the fabric inputs was found and
-fixed in the flow: the tree builder had picked RVT buffers, so the flops' tree was two levels
-deeper and about 100 ps later, and the port paths pay the timing derate on the whole latency
-(run r18). The sign-off DRC ran in ten further draws on release 1.3's GDS (r19). The list of open
-items (`signoff/pending`) is empty.
+wrappers and the window enable for power (the plan, Clocks and Power); the testbench (ten runs on
+release 1.3's `tb/`, twelve on release 1.4's patched copy, all passing); both protocol models; the
+flow from synthesis to GDS at full size with every mode timed and repaired at SS and FF and no
+router marker; equivalence of the final netlist with the RTL; the hand-off views with their
+checks; the integration notes; releases 1.0 (r12), 1.1 (r15), 1.2 (r17), 1.3 (r19) and 1.4 (r21).
+Release 1.4 is the first metal-only change on release 1.3's base layers: the `CTRL` register with
+`FILL_OFF`, made from 41 spares and routed in place (runs r20 and r21), the changed netlist proved
+equal to the patched RTL by the sign-off command's `equiv` and `rtl`, the base layers, pins and
+outline proved unchanged by `frozen`. The survivor of releases 1.2 and 1.3 (the memory test's write
+enable of a window memory's write data register inverted, mutant 92) is caught by release 1.4's new
+memory test restart, seen at the ports; release 1.3's locked bench still lets it through. The list
+of open items (`signoff/pending`) is empty.
 
 Open, or passed with little to spare:
 
-- Release 1.3's power is 4.4 mW under the goal of at most 335 mW. The address and write data
-  registers of the memory wrappers hold by their load enables, so their 3,392 flops are clocked in
-  every cycle (run r16). The whole workload's power was not run on release 1.3 (release 1.2:
-  240.2 mW, measured with `make whole-power`, not signed off).
+- The equivalence program of `tools/` gave no answer within its budget on release 1.4's changed
+  netlist (it paired no register with the three spare flops, which keep their spare names); the
+  sign-off command's `equiv` and `rtl` prove it, and CI proves the flow's netlist, which is release
+  1.3's (tools/README.rst).
+- The answer flop of read data bit 0 takes its clock through a spare BUFx4 in release 1.4, about
+  47 ps later than the other answer flops, to give back the setup that the farther OAI21 cost
+  (plan, Release 1.4). The block's clock spread in the flow's figures grew from 22 to 54 ps at SS,
+  and the shift mode's register skew reads 40.4 ps (11.4 ps in release 1.3, at most 500 ps); the port registers' is
+  unchanged at 7.8 ps.
+- The changed wires lie in 39 of the die's 744 DRC windows; the sign-off draw and four further
+  draws, each passing, reached 37 of them (windows (12, 8) and (15, 13) were not drawn), and the
+  rest of the die's windows are sampled as before. The sign-off
+  `routing` check covers the technology LEF's rules on every wire (r20, r21).
+- M1 is not among the layers that the frozen check proves unchanged: every routed pin lands a VIA12
+  whose lower enclosure is M1 metal, so the change moves M1 via landings, though no M1 wire (plan,
+  Metal-only changes).
+- Power is 4.4 mW under the goal of at most 335 mW. The address and write data registers of the
+  memory wrappers hold by their load enables, so their 3,392 flops are clocked in every cycle (run
+  r16). The whole workload's power was not run on releases 1.3 and 1.4 (release 1.2: 240.2 mW,
+  measured with `make whole-power`, not signed off).
 - The timing models' hold arcs are up to 5.1 ps optimistic at SS (at `fab_ats_rx_msg[26]`), against
-  6.0 ps allowed, and 3.3 ps at FF: the model's check arcs carry no derate on the clock tree
+  6.0 ps allowed, and 3.4 ps at FF: the model's check arcs carry no derate on the clock tree
   (run r13).
 - A port input's hold launches from the register that the constraints take as the mean arrival,
   and each timer picks its own: the own hold check read the fabric ATS inputs up to 4.2 ps worse
-  than the flow (run r18), so the ECO stage repairs hold to 15.5 ps, which costs those paths setup
-  (+26.0 ps at SS at `u_h2f.u_ats_rx.itag_select[1]`, second to the ingress's +25.8 ps).
-- One mutant survives within the bars (19 of 20 control mutants caught): the memory test's write
-  enable of a window memory's write data register inverted (`bist_ce && bist_we` in
-  `rtl/ntb_ram_256x128.sv`). The bench's memory test run does not catch it; by reasoning, not
-  shown, the likely cause is that `bist_data` already carries the word to be written in the cycle
-  before each write, so a register that loads in the wrong cycles still holds the right word. The
-  test that would catch it is a memory test run whose data changes in the write
-  cycle itself, or a bench check of each macro's write data at every memory test write; the bench
-  is locked, so it is listed here.
+  than the flow on release 1.3 (run r18), so the ECO stage repairs hold to 15.5 ps, which costs
+  those paths setup.
 - One control mutant, a cache tag memory's write data load enable stuck at 1
   (`rtl/ntb_ram_256x64.sv`), only changes the memory's pins while it is idle, and the sign-off
   command set it aside by rule, without proof. It costs power only.
@@ -122,13 +139,13 @@ Open, or passed with little to spare:
   judged by the static drop analysis (integration notes).
 - The spare inventory gives places and distances, not timing: a change that uses spares is timed
   on its own, and NAND2 and NOR2 spares drive more weakly than the INVx1 that sets the cluster
-  pitch. The chip's own check for registers without a clock will list the 120 spare flops.
+  pitch. The chip's own check for registers without a clock will list the 117 unused spare flops
+  (120 in release 1.3).
 - The sign-off DRC samples 149 of the die's 744 windows a draw, favouring windows with many
-  signal wires: ten further draws on release 1.3's GDS, each passing, reached 412 windows together
-  (55.4%), 87% of the middle band, where every row stands, and under a third of the macro rows
-  (r19). The rest of the die is not checked.
-- Releases 1.1 to 1.3 ask the chip for M8 straps every 25.6 um over the block (integration
-  notes), against 40 um for release 1.0.
+  signal wires: ten further draws on release 1.3's GDS reached 412 windows together (55.4%), 87% of
+  the middle band and under a third of the macro rows (r19). The rest of the die is not checked.
+- Releases 1.1 to 1.4 ask the chip for M8 straps every 25.6 um over the block (integration notes),
+  against 40 um for release 1.0.
 - The SRAM macros have typical timing views and no layout, so their timing, power and drop are
   estimates, and DRC and LVS take them as black boxes.
 
@@ -138,8 +155,9 @@ The test command, which CI runs after installing what it needs (`.ci/run`), is:
 
     bash scripts/check_all.sh
 
-It runs the sign-off command on the design, the bench, coverage and the mutants, the flow at full
-size through detailed routing to GDS, the equivalence check of the final netlist, the early
+It runs the sign-off command on the design, the bench, coverage and the mutants of both releases
+(release 1.4's on its patched copies), the flow at full size through detailed routing to GDS and
+release 1.4's change on it, the equivalence check of the flow's final netlist, the early
 sign-off check on the placed design, and the project's own checks (`scripts/own_checks.sh`): the
 bench with its white-box checks, the reset X check, the scan shift simulation, and the checks of
 floorplan, scan chains, macro slack, hold at the scan inputs in shift, the hold margin in each mode,
