@@ -212,8 +212,9 @@ Sequences
        register access waits; ``STATUS[0]`` reads 1 once it ends; then program ``SHIFT`` and the
        window table
    * - change of a strap
-     - only while ``rst_n`` is 0: ``rst_n`` low, change ``scan_mode`` or ``mbist_mode``, hold
-       ``rst_n`` low for at least 8 ``clk`` cycles in all, release
+     - ``rst_n`` low, and ``reg_rst_n`` low as well for ``scan_mode``; change the strap; hold
+       ``rst_n`` low for at least 8 ``clk`` cycles and ``reg_rst_n`` for at least 8 ``reg_clk``
+       cycles after the change; release
    * - memory test
      - ``rst_n`` low, ``mbist_mode`` 1, ``rst_n`` high; write ``MBIST_START`` with the controllers'
        bits (0xFF starts all eight together); wait for ``mbist_done`` or poll ``MBIST_STATUS`` until
@@ -224,9 +225,10 @@ Sequences
        write in the bench's memory test run. The memory test description lists every controller's
        accesses, and each status bit's macro, place and fail flop
    * - scan
-     - ``rst_n`` low, ``scan_mode`` 1; then shift with ``scan_en`` 1 and capture with ``scan_en``
-       0, every functional pin and both resets held steady while the chains shift. ``scan_mode``
-       clocks the register port from ``clk`` and bypasses the reset synchronizers
+     - ``rst_n`` and ``reg_rst_n`` low, ``scan_mode`` 1; then shift with ``scan_en`` 1 and capture
+       with ``scan_en`` 0, every functional pin and both resets held steady while the chains
+       shift. ``scan_mode`` clocks the register port from ``clk`` and bypasses the reset
+       synchronizers
    * - scan tester timing
      - ``clk`` period 10 ns in shift; ``scan_in`` and ``scan_en`` change up to 3 ns after the
        tester's clock edge, and ``scan_out`` is strobed 3 ns before the next one, counted from the

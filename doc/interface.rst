@@ -113,10 +113,11 @@ source that has raised valid holds it and its data until the transfer.
      - ``clk``
      - memory test summary
 
-``scan_mode`` and ``mbist_mode`` are straps. They change only while ``rst_n`` is 0. In functional use
-``scan_mode``, ``scan_en`` and ``mbist_mode`` are 0 and ``scan_in`` is ignored. While ``scan_mode`` is
-1 the register port is clocked from ``clk`` and ``reg_clk`` is unused, so a tester drives and
-strobes the register port on ``clk``.
+``scan_mode`` and ``mbist_mode`` are straps. They change only while ``rst_n`` is 0, and ``scan_mode``
+only while ``reg_rst_n`` is 0 as well. In functional use ``scan_mode``, ``scan_en`` and
+``mbist_mode`` are 0 and ``scan_in`` is ignored. While ``scan_mode`` is 1 the register port is
+clocked from ``clk`` and ``reg_clk`` is unused, so a tester drives and strobes the register port on
+``clk``.
 
 Request header
 --------------
@@ -292,7 +293,8 @@ These received messages are taken from the port, have no other effect, and count
 - a Translation Completion whose tag names no entry that waits for a completion, which includes a
   completion to a request sent before a core reset (other epoch) and a second completion to one
   request (a completion that a stale entry discards before requesting again is not counted);
-- an Invalidation Request whose ITag is still outstanding.
+- an Invalidation Request whose ITag is still outstanding (taken, and its Invalidation Completion
+  not yet presented on ``*_ats_tx``).
 
 A request epoch advances by one each time a core reset's scrub completes. It is not cleared by the
 reset. A completion to a request made 16 completed scrubs earlier can therefore match a new
@@ -333,9 +335,9 @@ register, a read of a write-only register, a ``SHIFT`` value outside 12 to 47, a
 Every register is cleared by a core reset unless stated.
 
 While ``mbist_mode`` is 0, an access waits until the core is ready (reset and scrub done), so
-``STATUS[0]`` reads 1 whenever it can be read. While ``mbist_mode`` is 1, accesses do not wait, and a
-window commit or load is acknowledged without error and changes neither the table nor the holding
-register, since the memory test owns the macros.
+``STATUS[0]`` reads 1 whenever it can be read. While ``mbist_mode`` is 1, an access waits only for
+the end of a core reset, and a window commit or load is acknowledged without error and changes
+neither the table nor the holding register, since the memory test owns the macros.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -426,7 +428,8 @@ h2f at base 0x0100, f2h at base 0x0200.
    * - 0x28
      - ``CNT_MISSES``
      - RO
-     - headers that missed the cache and waited for a completion
+     - headers that missed the cache and waited for a completion. A header with a window error
+       (code 1 or 2) looks nothing up and counts in neither ``CNT_HITS`` nor ``CNT_MISSES``
    * - 0x2C
      - ``CNT_ERRORS``
      - RO
@@ -442,9 +445,9 @@ h2f at base 0x0100, f2h at base 0x0200.
    * - 0x38
      - ``OCCUPANCY``
      - RO
-     - [6:0] PTT entries in use, [23:16] headers held behind a waiting header: the 128 queue
-       entries, the reads in flight and the four-entry head buffer (together at most four) and the head
-       stage, so at most 133
+     - [6:0] PTT entries in use, [23:16] headers in the stall queue, waiting or not: its 128
+       entries, the reads in flight and the four-entry head buffer (together at most four), and the
+       head stage, at most 133. A waiting header and the headers behind it take at most 132
    * - 0x3C
      - ``CTRL``
      - RW
@@ -453,8 +456,8 @@ h2f at base 0x0100, f2h at base 0x0200.
 
 Counters are 32 bits and wrap.
 
-``CTRL`` exists from release 1.4 on. Release 1.3, still the default build, does not list offset
-0x3C, so an access to 0x013C or 0x023C there answers with ``reg_err``. Every other address keeps
+``CTRL`` exists from release 1.4 on. In release 1.3 (``make RELEASE=1.3``), which does not list
+offset 0x3C, an access to 0x013C or 0x023C answers with ``reg_err``. Every other address keeps
 its decode and its error outcome in both releases.
 
 Memory test numbering
@@ -513,6 +516,7 @@ Normal operation
   window load. It is also low while the stall queue or PTT could not take every header in flight,
   during a core reset and its scrub, and while ``mbist_mode`` is 1. ``*_tx_valid`` never waits on
   ``*_rx_valid``.
+- Fills take their slots one at a time, in entry order, at most one every 8 cycles.
 
 Invalidation
 ~~~~~~~~~~~~
@@ -528,6 +532,8 @@ Invalidation
   slightly more than needed). Invalidation Completions leave in the order of their requests.
 - A header that reads the cache after the clear misses, and gets a translation requested after the
   invalidation.
+- Until the Invalidation Completion, headers to the page may leave with the old or the new
+  translation, in any order.
 
 Fills off (release 1.4)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -558,8 +564,8 @@ been released, with every later header of the direction held behind it in order.
 reach a page while its entry is still held merge and cost nothing, so a stream that keeps a few
 pages' entries occupied runs as fast at either value. A stream that comes back to each page only
 after its entry has been released shows the whole cost, for example one that takes more pages in
-turn than the direction can hold headers (133). The testbench runs such a stream, all hits at
-``FILL_OFF`` 0, and reports its throughput at both values. A stream of misses to distinct pages
+turn than the direction can hold headers (132 behind a waiting header). The testbench runs such a
+stream, all hits at ``FILL_OFF`` 0, and reports its throughput at both values. A stream of misses to distinct pages
 costs the same at either value, since it never hits.
 
 Where requests meet
@@ -590,7 +596,11 @@ Where requests meet
        the fill. After the Invalidation Completion the outcome is the same: the old translation is
        gone
    * - an Invalidation Request and an entry whose Translation Request has not been sent
-     - the entry is not marked stale, since its request will be made after the invalidation
+     - the entry is marked stale unless it was allocated at that edge. Its completion is discarded
+       and it requests again, so its waiters get a translation requested after the invalidation
+   * - a fill of another page of the set between an invalidation's read and its clear
+     - a fill into a way that the read matched is cleared with it, and its page misses and is
+       requested again
    * - an invalidation and headers in flight
      - headers that read the cache before the clear may leave with the old translation, and the
        Invalidation Completion follows them; headers that read after the clear miss
@@ -654,15 +664,18 @@ Resets
        ``rst_n`` falls until the scrub ends. The request epoch advances when the scrub ends.
        Invalidations that the block had taken and not completed are void: no completion is sent
        for them, and the owning domain reuses their ITags only as the integration notes say. A register
-       access waits for the end of the scrub. An access that the reset cut off before its
-       acknowledge reached ``reg_clk`` is made again after the scrub, so a write then takes effect
-       after the reset. An access acknowledged before the reset is not made again, and a read then
-       returns the value from before the reset. The register port is not reset.
+       access waits for the end of the scrub. An access whose ``reg_ack`` rises more than 4.5
+       ``reg_clk`` cycles after ``rst_n`` falls is made again after the scrub, so a write takes
+       effect after the reset and a read returns the value after it. One acknowledged earlier was
+       made before the reset, and a read returns the value from before it. A write acknowledged
+       within 4.5 ``reg_clk`` cycles after ``rst_n`` falls may also be made again after the scrub.
+       The register port is not reset.
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles
-     - returns the register port to idle with ``reg_ack`` 0, and takes no request while it is 0. An
-       access already passed to the core is completed there and its answer is dropped. The core
-       keeps running, and the next request is taken once the core has finished the earlier one.
+     - returns the register port to idle with ``reg_ack`` 0, and takes no request while it is 0. The
+       host holds ``reg_req`` at 0 while ``reg_rst_n`` is 0. An access already passed to the core is
+       completed there and its answer is dropped. The core keeps running, and the next request is
+       taken once the core has finished the earlier one.
 
 Both lengths cover the two-flop reset synchronizers and a pending register handshake. Both resets
 may be asserted at any time, alone or together, and are released in any order.

@@ -246,7 +246,9 @@ Stale entries
 - A stale entry that holds its result keeps it. Its waiters leave with it, including a header
   whose C3 match registered before the mark, since all of them read the cache before the clear.
   It is out of the merge search and sends nothing.
-- A fill whose entry is stale while the fill is at C1 is not written.
+- A fill whose entry is stale while the fill is at C1 is not written. The RTL takes the mark one
+  cycle before the fill reaches W3 instead. That is safe, since an invalidation marked later gets
+  its read slot after the fill's slot, and its clear removes the fill.
 
 Cache slots
 ~~~~~~~~~~~

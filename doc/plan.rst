@@ -156,8 +156,8 @@ Invalidation
 
 A single-page Invalidation Request costs two slots, a read of the set and a write that clears the
 matching ways. It marks matching PTT entries stale in the cycle in which it is received, so every
-completion received after it sees the mark, and a fill whose entry is stale when it reaches C1 is
-dropped. A stale entry without a result discards its completion and requests again, and its waiters
+completion received after it sees the mark, and a fill whose entry is stale one cycle before the
+fill reaches W3 is dropped. A stale entry without a result discards its completion and requests again, and its waiters
 are translated with the new result. A stale entry that already holds its result keeps it for its
 present waiters, since they read the cache before the clear, and leaves the merge search, so a
 later miss allocates a new entry. A global invalidation scrubs all 256 sets.
