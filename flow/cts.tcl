@@ -9,9 +9,6 @@ define_timing_scenes
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_estimate_layer
 set_dont_use $dont_use
-if {[llength $hold_buffer_cells]} {
-  unset_dont_use $hold_buffer_cells
-}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $build/reports
 
@@ -350,7 +347,11 @@ for {set round 0} {$round < 4} {incr round} {
 
 # TIMING REPAIR
 # The constraints are read again now that the tree stands, so that the port delays count from
-# the mean arrival at the flops.
+# the mean arrival at the flops. The hold buffers are freed only now: freed before the trees, they
+# let the tree builder drive a leaf with a delay cell.
+if {[llength $hold_buffer_cells]} {
+  unset_dont_use $hold_buffer_cells
+}
 set ::clock_tree_built 1
 read_timing_constraints
 global_connect
