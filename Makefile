@@ -9,14 +9,14 @@ TOP := lanyard_ntb
 OUTLINE ?= 1.1
 export OUTLINE
 SETTINGS := flow/settings.tcl flow/outline_$(OUTLINE).tcl
-# Release 1.3 is built by the flow alone. Release 1.4, the default, is a metal-only change on
-# release 1.3's final layout: its RTL and test change is a patch that make applies to copies of the
-# sources, and its layout change a script on that database (eco/). make builds release 1.3's
-# database first, then the change on it. make RELEASE=1.3 judges release 1.3 alone.
-RELEASE ?= 1.4
+# Release 1.3 is built from rtl/ and tb/ as they stand. Release 1.5, the default, is a layout of
+# its own, built by the same flow from copies of design.json, rtl/ and tb/ with the RTL and test
+# patches of releases 1.4 and 1.5 applied (patches/). Release 1.4's metal-only change (eco/) is
+# built at its own commit.
+RELEASE ?= 1.5
 export RELEASE
-ifeq ($(filter 1.3 1.4,$(RELEASE)),)
-$(error RELEASE is 1.3 or 1.4, not $(RELEASE))
+ifeq ($(filter 1.3 1.5,$(RELEASE)),)
+$(error RELEASE is 1.3 or 1.5, not $(RELEASE))
 endif
 # The sign-off command takes the outline and the release as variables of its configuration.
 SIGNOFF_VARS := -D outline=$(OUTLINE) -D release=$(RELEASE)
@@ -24,7 +24,17 @@ SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 LOG_DIR := $(FLOW_DIR)/logs
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SRC_DIR := build/src
+SRC_PATCHES := patches/release_1.4.patch patches/release_1.5.patch
+SRC_SOURCES := design.json $(sort $(shell find rtl tb -type f))
+ifeq ($(RELEASE),1.5)
+RELEASE_DESIGN := patches/design_1.5.json
+RELEASE_SRC := $(SRC_DIR)/
+else
+RELEASE_DESIGN := design.json
+RELEASE_SRC :=
+endif
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_DESIGN)"))["files"]))')
 FLOW_CONSTRAINTS := constraints/flow.sdc constraints/common.sdc constraints/macro_margin.sdc
 MODE_CONSTRAINTS := $(foreach mode,func bist shift,constraints/$(mode).sdc)
 FLOW_SCRIPTS := $(SETTINGS) flow/report.tcl flow/timing.tcl
@@ -35,33 +45,12 @@ LAYOUT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-# RELEASE 1.4
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_LOG_DIR := $(ECO_DIR)/logs
-ECO_PATCH := eco/fill_off.patch
-ECO_SCRIPT := eco/fill_off.tcl
-ECO_NAME := $(basename $(notdir $(ECO_SCRIPT)))
-ECO_OUTPUTS := $(addprefix $(ECO_DIR)/final.,odb def v spef)
-ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-ECO_SOURCES := design.json $(sort $(shell find rtl tb -type f))
-
 # The release's final layout, sources and synthesis, which the hand-off, the own checks and the
 # equivalence check read.
-ifeq ($(RELEASE),1.4)
-FINAL_DIR := $(ECO_DIR)
-FINAL_SPEF := $(ECO_DIR)/final.spef
-RELEASE_SRC := $(ECO_SRC)/
-RELEASE_RTL := $(patsubst $(ECO_SRC)/%,%,$(ECO_RTL_FILES))
-RELEASE_SYNTH_DIR := $(ECO_SYNTH_DIR)
-else
 FINAL_DIR := $(FLOW_DIR)
 FINAL_SPEF := $(FLOW_DIR)/6_eco.spef
-RELEASE_SRC :=
-RELEASE_RTL := $(RTL_FILES)
+RELEASE_RTL := $(patsubst $(RELEASE_SRC)%,%,$(RTL_FILES))
 RELEASE_SYNTH_DIR := $(SYNTH_DIR)
-endif
 RELEASE_RTL_FILES := $(addprefix $(RELEASE_SRC),$(RELEASE_RTL))
 
 include flow/handoff.mk
@@ -69,7 +58,7 @@ include flow/handoff_checks.mk
 
 .DEFAULT_GOAL := flow
 .PHONY: synth floorplan scan pdn place cts route eco finish gds flow picture early signoff spec-reading whole-power clean FORCE
-.PHONY: eco-sources eco-synth eco-layout eco-finish eco-bench eco-changes fill-paths release-sources release-finish
+.PHONY: fill-paths release-sources release-bench release-finish
 
 synth: $(SYNTH_DIR)/$(TOP).v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -116,7 +105,7 @@ define run_synthesis
 	@cat $(1)/synth.time $(1)/threshold.txt
 endef
 
-$(SYNTH_DIR)/synth.key: design.json $(RTL_FILES) tools/synth.tcl $(FLOW_CONSTRAINTS) FORCE
+$(SYNTH_DIR)/synth.key: $(RELEASE_DESIGN) $(RTL_FILES) tools/synth.tcl $(FLOW_CONSTRAINTS) FORCE
 	$(write_key)
 
 $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/synth.key
@@ -175,12 +164,12 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key
 # KLayout streams the final DEF with the cells' layouts. The kit ships no layout for the SRAM
 # macros, so they stay empty cells, which the merge is told to allow. The tech file gives the LEF
 # paths from the DEF's folder, so each layout folder has its own.
-$(FLOW_DIR)/klayout.lyt $(ECO_DIR)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+$(FLOW_DIR)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
 	@mkdir -p $(@D)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(LAYOUT_LEFS) --reference-dir $(@D)
 
-$(FLOW_DIR)/final.gds $(ECO_DIR)/final.gds: %/final.gds: %/final.odb %/klayout.lyt
+$(FLOW_DIR)/final.gds: %/final.gds: %/final.odb %/klayout.lyt
 	@rm -f $@
 	GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -f "gds: %e s, %M kB" -o $*/logs/gds.time \
 	  klayout -zz -rd design_name=$(TOP) -rd in_def=$*/final.def -rd in_files="$(CELL_GDS)" \
@@ -193,97 +182,48 @@ $(FLOW_DIR)/final.gds $(ECO_DIR)/final.gds: %/final.gds: %/final.odb %/klayout.l
 $(FLOW_DIR)/5_place.png: $(FLOW_DIR)/5_place.odb flow/picture.tcl
 	LAYOUT_DEF=$(FLOW_DIR)/5_place.def LAYOUT_PICTURE=$@ $(PICTURE) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
-$(FLOW_DIR)/final.png $(ECO_DIR)/final.png: %/final.png: %/final.odb flow/picture.tcl
+$(FLOW_DIR)/final.png: %/final.png: %/final.odb flow/picture.tcl
 	LAYOUT_DEF=$*/final.def LAYOUT_PICTURE=$@ $(PICTURE) flow/picture.tcl > $*/logs/final_picture.log 2>&1
 
-# RELEASE 1.4: PATCHED SOURCES
-# Copies of design.json, rtl/ and tb/ with the change's patch applied, made again whenever the
-# patch or a source changes. The repository's own sources stay release 1.3's.
-eco-sources: $(ECO_SRC)/design.json
-
-$(ECO_DIR)/src.key: $(ECO_SOURCES) $(ECO_PATCH) FORCE
+# RELEASE SOURCES
+# Copies of design.json, rtl/ and tb/ with the patches applied in order, made again whenever a
+# patch or a source changes. The repository's own sources stay release 1.3's, and its locked bench
+# still runs on them.
+$(SRC_DIR)/src.key: $(SRC_SOURCES) $(SRC_PATCHES) FORCE
 	$(write_key)
 
-$(ECO_SRC)/design.json: $(ECO_DIR)/src.key
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -R design.json rtl tb $(ECO_SRC)/
-	cd $(ECO_SRC) && patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -s -i $(CURDIR)/$(ECO_PATCH) \
-	  || { rm -rf $(CURDIR)/$(ECO_SRC); echo "$(ECO_PATCH) does not apply to the sources"; exit 1; }
+$(SRC_DIR)/design.json: $(SRC_DIR)/src.key
+	rm -rf $(SRC_DIR)
+	mkdir -p $(SRC_DIR)
+	cp -R design.json rtl tb $(SRC_DIR)/
+	@for patch in $(SRC_PATCHES); do \
+	  (cd $(SRC_DIR) && patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -s -i $(CURDIR)/$$patch) \
+	    || { rm -rf $(CURDIR)/$(SRC_DIR); echo "$$patch does not apply to the sources"; exit 1; }; \
+	done
 	touch $@
 
-$(filter-out $(ECO_SRC)/design.json,$(ECO_RTL_FILES)): $(ECO_SRC)/design.json ;
+ifeq ($(RELEASE),1.5)
+$(filter-out $(SRC_DIR)/design.json,$(RTL_FILES)): $(SRC_DIR)/design.json ;
 
-# The bench of release 1.4 is the patched copy of tb/, run in the copies' folder, so that every path
-# of its make file reads the copies. Its build and logs stay outside them.
-eco-bench: $(ECO_SRC)/design.json
-	$(MAKE) -C $(ECO_SRC) -f tb/bench.mk bench BENCH_DIR=$(CURDIR)/$(ECO_DIR)/bench
+release-sources: $(SRC_DIR)/design.json
 
-# RELEASE 1.4: SYNTHESIS
-# The patched RTL with the synthesis script and settings of release 1.3. The layout does not read
-# it: the sign-off command's equivalence check proves the changed netlist against it.
-eco-synth: $(ECO_SYNTH_DIR)/$(TOP).v
-
-$(ECO_SYNTH_DIR)/synth.key: eco/design.json $(ECO_RTL_FILES) tools/synth.tcl $(FLOW_CONSTRAINTS) FORCE
-	$(write_key)
-
-$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_DIR)/synth.key
-	$(call run_synthesis,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
-
-# RELEASE 1.4: LAYOUT
-# The change's script runs on release 1.3's final database and writes release 1.4's database, DEF,
-# netlist and extracted wires. Its key holds that database and all that the script reads, with the
-# spare inventory of release 1.3 from which it picks its spares. A run that fails or leaves out a
-# view leaves no database.
-eco-layout: $(ECO_DIR)/final.odb
-eco-finish: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
-
-$(ECO_DIR)/final.key: $(FLOW_DIR)/final.odb $(FLOW_DIR)/6_eco.spef $(ECO_SCRIPT) $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) \
-  $(MODE_CONSTRAINTS) doc/spare_inventory_1.3.rst signoff/pending FORCE
-	$(write_key)
-
-$(ECO_DIR)/final.odb: $(ECO_DIR)/final.key
-	@mkdir -p $(ECO_LOG_DIR)
-	@rm -f $(ECO_OUTPUTS)
-	ECO_START=$(FLOW_DIR)/final.odb ECO_SPEF=$(FLOW_DIR)/6_eco.spef ECO_DIR=$(ECO_DIR) \
-	  /usr/bin/time -f "$(ECO_NAME): %e s, %M kB" -o $(ECO_LOG_DIR)/$(ECO_NAME).time \
-	  $(LAYOUT) $(ECO_SCRIPT) > $(ECO_LOG_DIR)/$(ECO_NAME).log 2>&1 \
-	  || { tail -20 $(ECO_LOG_DIR)/$(ECO_NAME).log; rm -f $(ECO_OUTPUTS); \
-	       echo "$$(date '+%F %T') failed $$(cat $(ECO_LOG_DIR)/$(ECO_NAME).time)" >> $(ECO_LOG_DIR)/runs.txt; exit 1; }
-	@for view in $(ECO_OUTPUTS); do \
-	  test -s $$view || { echo "$(ECO_SCRIPT) wrote no $$view"; rm -f $(ECO_OUTPUTS); exit 1; }; \
-	done
-	@cat $(ECO_LOG_DIR)/$(ECO_NAME).time
-	@echo "$$(date '+%F %T') $$(cat $(ECO_LOG_DIR)/$(ECO_NAME).time)" >> $(ECO_LOG_DIR)/runs.txt
-
-$(filter-out %.odb,$(ECO_OUTPUTS)): $(ECO_DIR)/final.odb ;
-
-# The nets whose wires the change altered, with their layers, and its new wires and vias, from the
-# DEFs before and after; the changed nets over the layout in two pictures (the die, and the area
-# of the new nets).
-eco-changes: $(ECO_DIR)/reports/changed_nets.txt $(ECO_DIR)/changed.png
-
-$(ECO_DIR)/reports/changed_nets.txt: $(ECO_DIR)/final.odb $(FLOW_DIR)/final.odb scripts/changed_wires.py
-	python3 scripts/changed_wires.py $(FLOW_DIR)/final.def $(ECO_DIR)/final.def $@ $(ECO_DIR)/reports/changed_wires.txt
-
-$(ECO_DIR)/changed.png: $(ECO_DIR)/reports/changed_nets.txt eco/picture.tcl
-	LAYOUT_DEF=$(ECO_DIR)/final.def ECO_NETS=$< LAYOUT_PICTURE=$@ LAYOUT_DETAIL=$(ECO_DIR)/changed_detail.png \
-	  $(PICTURE) eco/picture.tcl > $(ECO_LOG_DIR)/changed_picture.log 2>&1
+# The bench of the release is the patched copy of tb/, run in the copies' folder, so that every
+# path of its make file reads the copies. Its build and logs stay outside them.
+release-bench: $(SRC_DIR)/design.json
+	$(MAKE) -C $(SRC_DIR) -f tb/bench.mk bench BENCH_DIR=$(CURDIR)/build/release_bench
+else
+release-sources:
+release-bench: bench
+endif
 
 # The fill's condition into the cache memory wrappers' registers, which the macro slack check
 # does not time, on the release's final layout.
 fill-paths: release-finish
-	LAYOUT_DB=$(FINAL_DIR)/final.odb LAYOUT_SPEF=$(FINAL_SPEF) $(LAYOUT) eco/fill_paths.tcl 2>&1 | grep '^fill paths'
+	LAYOUT_DB=$(FINAL_DIR)/final.odb LAYOUT_SPEF=$(FINAL_SPEF) $(LAYOUT) scripts/fill_paths.tcl 2>&1 | grep '^fill paths'
 
 # THE RELEASE
 # What the hand-off, the own checks and the equivalence check of the release need built.
-ifeq ($(RELEASE),1.4)
-release-sources: eco-sources
-release-finish: finish eco-finish eco-synth
-else
-release-sources:
 release-finish: finish
-endif
 
 # The early sign-off check of the constraints and taps, on the placed layout.
 early: $(FLOW_DIR)/5_place.odb
@@ -291,18 +231,17 @@ early: $(FLOW_DIR)/5_place.odb
 
 # SIGN-OFF
 # Every result again from the committed files: synthesis to GDS, the hand-off views, the sign-off
-# command on the whole design and the project's own checks. RECORD=1 renews runs/signoff.csv.
+# command on the whole design and the project's own checks. RECORD=1 renews runs/signoff.csv. A
+# failed hand-off check fails the run but does not stop the sign-off command and the own checks.
 SIGNOFF_JOBS := 8
 
-# Under RELEASE=1.4 the same run builds release 1.3's database, then the change on it.
-SIGNOFF_CLEAN := $(SYNTH_DIR) $(FLOW_DIR) $(HANDOFF_DIR)$(if $(filter 1.4,$(RELEASE)), $(ECO_DIR))
+SIGNOFF_CLEAN := $(SYNTH_DIR) $(FLOW_DIR) $(HANDOFF_DIR) $(SRC_DIR)
 
 signoff:
 	rm -rf $(SIGNOFF_CLEAN)
 	$(MAKE) flow
-	$(if $(filter 1.4,$(RELEASE)),$(MAKE) eco-finish eco-synth eco-changes)
-	$(MAKE) handoff
 	status=0; \
+	$(MAKE) -k handoff || status=1; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) || status=1; \
 	bash scripts/own_checks.sh || status=1; \
 	exit $$status
@@ -338,8 +277,7 @@ drc-draws:
 	    signoff run signoff/$(TOP).toml $(SIGNOFF_VARS) --only drc --seed $$seed -j 4 --out $(DRC_DRAWS_DIR)/$$seed || status=1; \
 	  cat $(DRC_DRAWS_DIR)/$$seed.time; \
 	done; \
-	$(if $(filter 1.4,$(RELEASE)),CHANGED_WIRES=$(ECO_DIR)/reports/changed_wires.txt) \
-	  python3 scripts/drc_draws.py $(addprefix $(DRC_DRAWS_DIR)/,$(DRC_SEEDS)) || status=1; \
+	python3 scripts/drc_draws.py $(addprefix $(DRC_DRAWS_DIR)/,$(DRC_SEEDS)) || status=1; \
 	exit $$status
 
 # The summary must fail on each bad draw of tests/cases: a failed drc check, a broken marker line
@@ -356,4 +294,4 @@ drc-draws-fault:
 	done
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)$(if $(filter 1.4,$(RELEASE)), $(ECO_DIR))
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(SRC_DIR)

@@ -1,7 +1,6 @@
 # HAND-OFF VIEWS
 # Every view comes from the release's final layout, each in a session of its own, and goes to
-# build/handoff: release 1.3's from the flow (build/flow), release 1.4's from its metal-only change
-# (build/eco). A view is written again when the release changes, since the key of the release is
+# build/handoff. A view is written again when the release changes, since the key of the release is
 # rewritten then.
 HANDOFF_DIR := build/handoff
 HANDOFF_LOG_DIR := $(HANDOFF_DIR)/logs

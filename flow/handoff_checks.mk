@@ -57,8 +57,7 @@ handoff-feed-points-check: $(HANDOFF_DIR)/feed_points.toml
 # SPARE CELLS
 # The integration notes include the spare inventory of each release, a generated file; make
 # spare-inventory writes the release's again from its final layout, and make handoff fails while
-# the committed inventory differs from the layout's. Release 1.4's marks the spares that its change
-# uses.
+# the committed inventory differs from the layout's.
 SPARE_INVENTORY := doc/spare_inventory_$(RELEASE).rst
 handoff: handoff-spare-inventory-check
 

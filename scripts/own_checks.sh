@@ -5,12 +5,10 @@ source scripts/steps.sh
 
 # The bench runs here too, since its white-box checks (the stall queue's capture) stay out of the
 # sign-off command's bench. The floorplan is judged on the placed layout, the scan chains, the
-# macro slack, the shift hold and the hold margin on the routed one, with its tree and parasitics. The checks start
-# after the steps named by $1 (placed layout), $2 (routed layout) and $3 (release 1.4's patched
-# sources), where CI builds them.
-# RELEASE=1.4 judges release 1.4: the bench and the reset check on the patched copies of the
-# sources, and every layout check on the metal-only change's final layout, which keeps release
-# 1.3's placement, so the floorplan is judged there too. make passes RELEASE on.
+# macro slack, the shift hold and the hold margin on the routed one, with its tree and parasitics.
+# The checks start after the steps named by $1 (placed layout), $2 (routed layout) and $3 (the
+# release's patched sources), where CI builds them. RELEASE=1.3 runs the bench and the reset check
+# on rtl/ and tb/ as they stand, release 1.5 on the patched copies. make passes RELEASE on.
 own_checks() {
     local placed=${1:+needs $1}
     local routed=${2:+needs $2}
@@ -20,19 +18,14 @@ own_checks() {
     local final_def=build/flow/final.def
     local final_spef=build/flow/6_eco.spef
     local final_netlist=build/flow/final.v
-    case ${RELEASE:-1.3} in
+    case ${RELEASE:-1.5} in
         1.3)
             ;;
-        1.4)
-            bench=eco-bench
-            placed=$routed
-            placed_def=build/eco/final.def
-            final_def=build/eco/final.def
-            final_spef=build/eco/final.spef
-            final_netlist=build/eco/final.v
+        1.5)
+            bench=release-bench
             ;;
         *)
-            start_step release 1 -- sh -c "echo 'RELEASE is 1.3 or 1.4, not $RELEASE'; exit 1"
+            start_step release 1 -- sh -c "echo 'RELEASE is 1.3 or 1.5, not $RELEASE'; exit 1"
             return
             ;;
     esac

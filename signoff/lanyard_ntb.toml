@@ -1,6 +1,5 @@
 # The outline part holds what follows the outline: the chip grid's feed points and any goal of its
-# own. The release part names the design description and the built files of the release, and for
-# a metal-only change the database that it must keep.
+# own. The release part names the design description and the built files of the release.
 include = ["signoff/lanyard_ntb.limits.toml", "signoff/outline_$outline.toml", "signoff/release_$release.toml", "signoff/power_window_$power_window.toml"]
 
 # The outline and the release name their parts (make passes OUTLINE and RELEASE on). The macros'
@@ -8,7 +7,7 @@ include = ["signoff/lanyard_ntb.limits.toml", "signoff/outline_$outline.toml", "
 # for the specification-only reading of macro power in a power and drop run of its own.
 [vars]
 outline = "1.1"
-release = "1.4"
+release = "1.5"
 power_window = "burst"
 macro_views = "$FLOW_HOME/platforms/asap7/lib/NLDM"
 
@@ -108,7 +107,7 @@ reason = "each reset asserts asynchronously at its two-flop reset synchronizer, 
 [[crossing]]
 scheme = "static"
 from = ["scan_mode", "mbist_mode"]
-reason = "test straps that change only while rst_n is low, so every register that they select is held in reset"
+reason = "test straps that change only while rst_n is low, and scan_mode, which also clocks the register port, only while reg_rst_n is low as well, so every register that they select or clock is held in reset"
 
 # UNREAD INPUTS
 [[allow]]
@@ -124,9 +123,8 @@ stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into 16 chains in the layout; the RTL leaves scan_in unread and scan_out at 0"
 
 # OWN CHECKS
-# Each of the project's own checks must catch its bad input from tests/cases. The faults read
-# release 1.3's layout in build/flow, which make builds for either release: each judges an own
-# check on a bad input, and release 1.4 keeps release 1.3's placement, pins and macros.
+# Each of the project's own checks must catch its bad input from tests/cases. The faults read the
+# release's layout in build/flow.
 [[fault]]
 name = "floorplan_turned_macro"
 build = "cp tests/cases/floorplan_bad.def build/flow/5_place.def"
