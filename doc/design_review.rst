@@ -45,8 +45,12 @@ it. Bench tests are runs of the testbench (``+test=NAME``) and the case label in
    * - DR-04
      - Eight misses to one set on a cold cache all fill way 0.
      - minor
-     - Each PTT entry keeps its candidate way vector, and every fill to the set removes its way.
-     - bench ``misses``, case ``one_set_eight_ways``
+     - Each PTT entry keeps its candidate way vector, and every fill to the set removes its way. The
+       fix covered a cold set only: once the invalid ways were taken, every fill fell back to one
+       counter way. From release 1.5 each entry also keeps the ways still open to it, and a fill
+       without a candidate takes the first open way at or after the counter.
+     - bench ``misses``, case ``one_set_eight_ways``; release 1.5's bench ``control``, cases
+       ``full_set with N ways valid`` (N from 0 to 8)
    * - DR-05
      - A 32-bit register write to one word of a window entry rewrites all 128 bits.
      - minor
@@ -349,24 +353,25 @@ it. Bench tests are runs of the testbench (``+test=NAME``) and the case label in
      - With only the RTL in ``eco/``, the new tests would change ``tb/`` in place, so CI's ``lock`` fails,
        and after a lock update the ``CTRL`` test errs on release 1.3's RTL.
      - serious
-     - The RTL change and every test change are one patch, ``eco/fill_off.patch``, applied to copies in
-       ``build/eco/src``; release 1.4's configuration names them through ``eco/design.json``;
-       ``rtl/``, ``tb/`` and ``design.json`` stay release 1.3's.
-     - CI at every landing; release 1.4's bench on the patched copies (r21)
+     - The RTL change and every test change are one patch, ``patches/release_1.4.patch``, applied to
+       copies in ``build/src`` (release 1.5's patch after it); the release's configuration names them
+       through its design description; ``rtl/``, ``tb/`` and ``design.json`` stay release 1.3's.
+     - CI at every landing; release 1.4's bench on the patched copies (r21), release 1.5's (r23)
    * - EC-3
      - ``make handoff`` compares the layout's spare inventory with one committed file, which can match only
        one release.
      - serious
-     - One inventory a release, ``doc/spare_inventory_1.3.rst`` and ``doc/spare_inventory_1.4.rst``, chosen
-       by ``RELEASE`` as the feed points are by ``OUTLINE``.
-     - ``make handoff`` of both releases
+     - One inventory a release, chosen by ``RELEASE`` as the feed points are by ``OUTLINE``:
+       ``doc/spare_inventory_1.3.rst`` and ``doc/spare_inventory_1.5.rst``, and release 1.4's in
+       ``eco/``.
+     - ``make handoff`` of each release
    * - EC-4
      - The fill condition lies on the paths into the cache memory wrappers' registers, which the macro
        slack check does not time.
      - minor
-     - The run record gives those endpoints' worst setup at SS beside release 1.3's
-       (``eco/fill_paths.tcl``).
-     - release 1.4's run record (r21)
+     - The run record gives those endpoints' worst setup at SS beside the release before
+       (``scripts/fill_paths.tcl``).
+     - release 1.4's and release 1.5's run records (r21, r23)
    * - EC-5
      - A throughput figure for misses to distinct pages is the same at either ``FILL_OFF``, since such a
        stream never hits.
@@ -403,7 +408,8 @@ it. Bench tests are runs of the testbench (``+test=NAME``) and the case label in
      - The own checks read ``rtl/``, ``build/flow/final.def`` and its SPEF at fixed paths, so under release
        1.4 they would judge release 1.3.
      - minor
-     - They follow ``RELEASE``: the patched RTL and the ECO layout in ``build/eco``.
+     - They follow ``RELEASE``: in release 1.4 the patched RTL and the ECO layout, from release 1.5 the
+       patched RTL and the flow's layout.
      - the own checks of release 1.4's ``make signoff`` (r21)
    * - EC-11
      - A new address needs a 16-bit decode and a change of the error logic, beyond the plan's field-bit
@@ -419,7 +425,7 @@ it. Bench tests are runs of the testbench (``+test=NAME``) and the case label in
        way-candidate update.
      - minor
      - The fill is dropped as a stale one at the D of ``fill_stale``, where the path had more than 90 ps;
-       the entry's release follows ``fill_consume`` either way (plan, Release 1.4).
+       the entry's release follows ``fill_consume`` either way (plan, Cache fills off).
      - bench ``control``; release 1.4's timing (r21)
    * - EC-13
      - The sign-off DRC samples 149 of 744 windows, favouring dense ones, so the changed wires' windows may

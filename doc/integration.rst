@@ -289,13 +289,11 @@ ports or in the timing views.
   that holds logic. Their names, and those of their 1,200 tie cells, begin with ``spare_``. The
   inputs of each spare are tied low through one ``TIELOx1`` of that spare's own, and an unused
   spare's output is open.
-- Release 1.4 uses 41 of the spares for its ``CTRL`` register (plan, Release 1.4): three spare
-  flops are clocked registers on scan chains 5, 6 and 9, and 38 gates and buffers make the decode,
-  the write, the read and the fill's new condition. Their inputs are cut from their tie nets where
-  they are used, and the others stay tied. Their names still begin with ``spare_``.
+- Release 1.5 uses none of the spares. A metal-only change cuts the inputs of the spares that it
+  uses from their tie nets, and they keep their names.
 - The unused spare flops (``SDFHx1``) have their clock pins tied, so they are on no scan chain and
   not in the scan description. The chip's own check for registers without a clock will list their
-  clock pins: 117 in release 1.4, 120 in release 1.3. The block's flop lists and its hand-off constraint check leave a flop out by its
+  clock pins: 120. The block's flop lists and its hand-off constraint check leave a flop out by its
   tied clock pin, not by its name, so a spare flop that a metal-only change clocks counts as a
   register of the design, and a register clock pin that is neither clocked nor constant still
   fails.
@@ -305,17 +303,17 @@ ports or in the timing views.
   estimates).
 
 Each release keeps its own inventory, generated from its final layout by
-``scripts/spare_inventory.tcl`` (``make spare-inventory``, with ``RELEASE=1.4`` for release 1.4),
-and ``make handoff`` of a release fails while its inventory differs from the layout's. The
-inventory of a metal-only change lists the spares that it uses, with the net that each drives, and
-counts the rest. A change picks its cells from the nearest cluster, and connects a used spare
-flop's clock to the cluster's nearest free-running leaf, which has no clock gate between it and
-``clk``, unless the change needs a gated clock. Release 1.4's inventory, which lists its 41 used
-spares at the end:
+``scripts/spare_inventory.tcl`` (``make spare-inventory``), and ``make handoff`` of a release
+fails while its inventory differs from the layout's. The inventory of a metal-only change lists
+the spares that it uses, with the net that each drives, and counts the rest. A change picks its
+cells from the nearest cluster, and connects a used spare flop's clock to the cluster's nearest
+free-running leaf, which has no clock gate between it and ``clk``, unless the change needs a gated
+clock. Release 1.5's inventory:
 
-.. include:: spare_inventory_1.4.rst
+.. include:: spare_inventory_1.5.rst
 
-Release 1.3's inventory is ``doc/spare_inventory_1.3.rst``.
+Release 1.3's inventory is ``doc/spare_inventory_1.3.rst``, and release 1.4's, which lists the 41
+spares that its change used, ``eco/spare_inventory_1.4.rst``.
 
 What rests on estimates
 -----------------------

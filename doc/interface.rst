@@ -557,7 +557,8 @@ cache:
 - Translations already in the cache keep hitting until an invalidation clears them. No way is
   replaced, since nothing is written.
 - The fill still takes its slot and the entry is released when it would have been, so the cycle
-  timing is the same at either value. At ``FILL_OFF`` 0 the block behaves exactly as release 1.3.
+  timing is the same at either value. At ``FILL_OFF`` 0 the block behaves as it would without
+  the register.
 
 The cost is one Translation Request and one round trip for every visit to a page whose entry has
 been released, with every later header of the direction held behind it in order. Headers that
@@ -581,8 +582,10 @@ Where requests meet
    * - a miss to a page whose request is pending
      - merges and waits; headers leave in acceptance order
    * - misses to different pages of one set, pending together
-     - their fills go to different ways: an invalid way the lookup saw, else the way of a free-running
-       counter, with each fill to the set taking its way out of the others' candidates
+     - their fills go to different ways: an invalid way the lookup saw, else the first way at or
+       after a free-running counter that no fill to the set has taken since the miss, with each fill
+       to the set taking its way out of the others' choices. More than eight such misses can share a
+       way
    * - a header and a fill of its page
      - a header that reads the cache before the fill's slot misses and merges into the entry; one
        that reads it after hits
@@ -619,8 +622,8 @@ Where requests meet
      - headers accepted before the commit's slot use the old entry, headers accepted after it the new
        one; every header accepted after ``reg_ack`` uses the new entry
    * - a ``SHIFT`` write and headers
-     - the order is free for headers in the pipeline when the write is made; headers accepted after
-       ``reg_ack`` use the new value. Software changes ``SHIFT`` with no headers in flight
+     - the order is free for headers in the pipeline when the write is made, and each of them uses
+       the old value or the new one, whole; headers accepted after ``reg_ack`` use the new value
    * - a ``CTRL`` write and fills in flight (release 1.4)
      - which value a fill obeys is free while the write is in progress; every fill whose slot comes
        after ``reg_ack`` obeys the new value, which includes the fill of every completion received

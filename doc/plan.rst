@@ -63,7 +63,7 @@ header reaches T seven edges later, where it either leaves, is enqueued, or both
      - header accepted into the ingress register
    * - 1
      - W1
-     - window index selected by ``SHIFT``, window address register
+     - window index selected by ``SHIFT``, which the header carries to W3, window address register
    * - 2
      - W2
      - the one window macro that index bits 9:8 select read
@@ -121,9 +121,10 @@ send one request.
   evicted, has no fill for the guard to wait on.
 - A failed completion fills nothing. Its waiters leave with error code 3, and the entry is released
   by the rule above.
-- Fills choose an invalid way from the valid vector that the missing lookup read, else the way of a
-  free-running counter. Every fill to a set takes its way out of the candidate vectors of the other
-  entries of that set, so misses to one set that are pending together fill different ways.
+- Fills choose an invalid way from the valid vector that the missing lookup read, else the first
+  way at or after a free-running counter that no fill to the set has taken since the allocation.
+  Every fill to a set takes its way out of both vectors of the other entries of that set, so
+  misses to one set that are pending together fill different ways (Release 1.5 below).
 - Ingress credits keep a stall queue entry and a PTT entry for every header between A and T, so no
   header arrives to a full table.
 
@@ -520,8 +521,9 @@ supply step from idle to the miss burst is still not judged.
 Making a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The RTL change goes in as a patch in ``eco/``, which make applies to a copy, and the frozen RTL
-  and scripts stay as they are, so that make still rebuilds the released database.
+- The RTL change goes in as a patch in ``patches/``, which make applies to a copy after the
+  patches of the releases before it, and the released RTL and scripts stay as they are, so that
+  make still rebuilds the released database.
 - The change is mapped by hand onto spares of the nearest cluster (the spare inventory), and written
   as a script on the released database: lift ``dont_touch`` from the spares that it uses,
   disconnect their inputs from their tie cells, connect them and their outputs, connect a used spare flop's clock as above, add hold buffers from the
@@ -532,47 +534,50 @@ Making a metal-only change
   the base layers (every cell, fill included, in its place), the pins and the outline, and proves
   V0, V7, M8, V8 and M9 unchanged. M1 cannot be listed, since its via landings change as said above.
 
-Release 1.4: cache fills off
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Cache fills off
+~~~~~~~~~~~~~~~
 
-Release 1.4 adds a ``CTRL`` register to each direction (interface specification, Registers), whose
-``FILL_OFF`` bit stops Translation Completions from being written into that direction's
-translation cache. It is made from 41 spares of release 1.3's layout by ``eco/fill_off.tcl``, and
-the RTL and bench change is ``eco/fill_off.patch``.
+Each direction has a ``CTRL`` register (interface specification, Registers), whose ``FILL_OFF``
+bit stops Translation Completions from being written into that direction's translation cache.
+Release 1.4 made it from 41 spares of release 1.3's layout (``eco/``, run r20); from release 1.5
+it is synthesized with the rest of the RTL, from the same patch (``patches/``).
 
 - Fill gate. The fill is dropped as a stale one: the bit joins the stale term at the D of each
-  direction's ``fill_stale`` flop, as an AO22 with its second pair tied, ahead of the NOR2 with the
-  reset. The fill's slot, the entry's release after the slot and the recent-fill bypass follow
-  unchanged, and the PTT's way-candidate update is dropped with the write, as for a stale fill.
-  The other place, a gate on the cache's fill input, would sit on ``fill_write``, whose fan-out
-  reaches the wrapper registers ahead of every cache memory (89.1 ps of setup at SS in h2f on
-  release 1.3); the stale flop's D path had 100 ps or more and is the one that gets the gate.
-- Decode. The address is decoded from the held address registers into a flop of its own, like the
-  select: 5 NAND2 on the zero bits, 2 NOR2 on the one bits and an XOR2 on bits 9 and 8, then 7 gates
-  to one output, 15 in all. The decode of release 1.3 has no term for ``0x3C`` and makes the access
-  an error, so the control select clears the error at the answer flop (a NOR2) instead of changing
-  the decode.
+  direction's ``fill_stale`` flop. The fill's slot, the entry's release after the slot and the
+  recent-fill bypass follow unchanged, and the PTT's way update is dropped with the write, as for a
+  stale fill. The other place, a gate on the cache's fill input, would sit on ``fill_write``, whose
+  fan-out reaches the wrapper registers ahead of every cache memory.
+- Decode. The address is decoded from the held address registers into a select flop of its own.
+  The decode of release 1.3 has no term for ``0x3C`` and makes the access an error, so the select
+  clears the error at the answer flop instead of changing that decode.
 - Write and read. The write enable is ``EXECUTE`` (the answer gate's enable), the write bit and the
-  select (4 gates), split by direction (2 gates). Each ``FILL_OFF`` flop has an AO22 load mux with an
-  inverter and a NOR2 with the nearest net of the core reset's tree. For the read, an OAI21 takes the
-  place of the NOR2 that ends bit 0 of the read value, with the control term as its third input, so
-  the term bypasses the zeroing of errors; the NOR2 keeps its inputs and drives nothing.
-- Timing. The OAI21 stands about 11 um from the AND5 ahead of it, which cost the answer flop of
-  bit 0 about 35 ps. That flop now takes its clock through the nearest spare BUFx4, a later capture
-  that leaves its D path 37 ps at SS, and its SI, 8.8 ps at FF once its clock is later, gets an HB1.
-- Choice of spares. Each gate takes the nearest free spare of its kind to the centre of the cells
-  that drive it and of any fixed load, in the order of the script. A NAND2 may be an OAI21 and a
-  NOR2 an AOI21 with the first input on both A pins, and an AND2 is an AO22 with its second pair
-  left on the tie net. The three flops stand by the register block, in clusters c15 and c20, so
-  only ``FILL_OFF``'s output runs on, about 50 um, to each direction's stale flop.
-- Clock and scan. Each flop takes the nearest leaf of the flops' tree with no clock gate above it,
-  and enters the nearest chain link on a free-running leaf, in a chain that the change has not
-  lengthened yet: the link's SI net moves to the flop's SI, the flop's QN drives the far flop's SI,
-  and the flop's SE takes the far flop's ``scan_en`` branch. Chains are 1,626 to 1,628 flops. A new
-  link under the ECO stage's hold margin at FF gets an HB1 of the nearest cluster.
-- Routing. The touched nets lose their wires and are routed again with everything else in place,
-  in two rounds (the hold buffers come after the first), and the router reroutes neighbours only
-  where it must. The run record lists the nets whose wires changed.
+  select. The bit's read term joins bit 0 of the read value after the zeroing of errors.
+
+Release 1.5: one ``SHIFT`` a header and ways for a full set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 mends two faults of releases 1.3 and 1.4 and is laid out again, since the second mend
+needs 8 flops in each of the 52 PTT entries, far more than the 117 spare flops of release 1.4's
+base layers.
+
+- ``SHIFT`` is used at A, where it picks the window index, and at W3, where it masks the address
+  bits below it into the IOVA page. Each header carries the value that it used at A to W3 (6 flops
+  at W1 and 6 at W2), so a header in flight when ``SHIFT`` changes takes the old value or the new
+  one, whole. No other register value is used at more than one stage of a header: the window entry
+  is read once at W2 and carried, ``FILL_OFF`` acts on fills at one flop, and the window registers
+  act on slots, not headers.
+- Way choice. Each PTT entry keeps, beside its candidates (the invalid ways that its lookup saw),
+  the ways still open to it: every way at allocation less the recent fills that the cache takes
+  out, and less the way of every later fill to its set. The fill's way is chosen when the entry is
+  read for its fill and registered with it: the first candidate, else the first open way at or
+  after the free-running counter, else the counter. Misses to one set that are pending together
+  therefore fill different ways, up to eight, whatever the set held. Only one fill lies between
+  its choice and its write, and its way update reaches the entries before the next fill is read.
+  The choice moves off the fill's path into the cache memories, which now decodes a registered
+  way.
+- The tree builder took an HB1xp67 delay cell for a leaf of the flops' tree on the first layout of
+  release 1.5, since the hold buffers were freed before the trees were built. They are freed only
+  for timing repair now.
 
 Size
 ----
