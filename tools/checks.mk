@@ -2,7 +2,7 @@
 # Two short four-state simulations in Poppy: no control output unknown after the resets, on the
 # release's RTL (xcheck), and a shift through every scan chain of the hand-off netlist as its scan
 # description gives them (scanshift). Each has a -fault target that runs it on a broken copy and
-# passes only when the check fails there. Release 1.4's RTL and macro models are the patched
+# passes only when the check fails there. Release 1.5's RTL and macro models are the patched
 # copies (RELEASE_SRC).
 SIM_PROGRAM := poppy
 SIM_THREADS := 4

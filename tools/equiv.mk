@@ -1,7 +1,7 @@
 # EQUIVALENCE
 # eqcheck proves the netlist of the release's final layout equal to its RTL, with the stages of its
-# synthesis as hints: release 1.4's changed netlist against the patched RTL. It refuses a path through a symbolic link and inputs in its own folder, so it runs in the
-# real folder of EQUIV_DIR and reads its inputs from in/ below it.
+# synthesis as hints. It refuses a path through a symbolic link and inputs in its own folder, so it
+# runs in the real folder of EQUIV_DIR and reads its inputs from in/ below it.
 EQUIV_PROGRAM := eqcheck
 EQUIV_DIR := build/equiv
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
