@@ -50,7 +50,9 @@ it. Bench tests are runs of the testbench (``+test=NAME``) and the case label in
        counter way. From release 1.5 each entry also keeps the ways still open to it, and a fill
        without a candidate takes the first open way at or after the counter.
      - bench ``misses``, case ``one_set_eight_ways``; release 1.5's bench ``control``, cases
-       ``full_set with N ways valid`` (N from 0 to 8)
+       ``full_set with N ways valid`` (N from 0 to 8), ``full_set with 8 ways valid, completions
+       N cycles apart`` (N 9 and 10) and ``full_set, the last fill by each entry`` (each of the 26
+       entries as the last of eight fills to a full set, at eight release times)
    * - DR-05
      - A 32-bit register write to one word of a window entry rewrites all 128 bits.
      - minor
