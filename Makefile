@@ -188,11 +188,14 @@ $(FLOW_DIR)/final.png: %/final.png: %/final.odb flow/picture.tcl
 # RELEASE SOURCES
 # Copies of design.json, rtl/ and tb/ with the patches applied in order, made again whenever a
 # patch or a source changes. The repository's own sources stay release 1.3's, and its locked bench
-# still runs on them.
-$(SRC_DIR)/src.key: $(SRC_SOURCES) $(SRC_PATCHES) FORCE
+# still runs on them. The key lies beside the copies' folder, which the recipe empties, so that a
+# later make finds the copies up to date and steps that run side by side never make them again.
+SRC_KEY := build/src.key
+
+$(SRC_KEY): $(SRC_SOURCES) $(SRC_PATCHES) FORCE
 	$(write_key)
 
-$(SRC_DIR)/design.json: $(SRC_DIR)/src.key
+$(SRC_DIR)/design.json: $(SRC_KEY)
 	rm -rf $(SRC_DIR)
 	mkdir -p $(SRC_DIR)
 	cp -R design.json rtl tb $(SRC_DIR)/
