@@ -44,9 +44,10 @@ Power
   taller die (322.65 um) was analysed with M8 straps every 40 um, ``VDD`` at y = 20 + 40k um and
   ``VSS`` at y = 40 + 40k um. On release 1.1's 305.91 um die that grid leaves seven ``VSS`` rows,
   and at 36 um the nearest ``VSS`` row lay 17 um from the hot spot, where the drop reached 2.53%.
-  With the memories clocked only when accessed, release 1.3's worst drop is 1.31% on ``VDD``, at
-  the write port clock gate of an f2h stall queue regfile (y = 122.3 um), and 1.13% on ``VSS``, at
-  an f2h cache tag memory (run r19); the grid is kept as it is, since the stall queue columns' load
+  With the memories clocked only when accessed, release 1.5's worst drop is 1.31% on ``VDD``, at
+  the write port clock gate of an f2h stall queue regfile (y = 122.3 um), and 1.78% on ``VSS``, at
+  a leaf buffer of a memory clock beside the same column (y = 91.8 um) (run r23); the grid is kept
+  as it is, since the stall queue columns' load
   is unchanged.
 - Static IR drop adds across the levels. Of the 3% of the supply allowed for each rail, the block
   keeps 2.5% for its own drop from the M8 crossings, and the chip grid's drop down to the M8 straps
@@ -94,9 +95,9 @@ Insertion delay and the port registers
 
 The chip's tree must clock the flops at the far end of each port at the block's port registers'
 arrival, since the port budgets count from there. The figures are from the hand-off timing check
-on release 1.4's layout (run r21), all without derates and behind the constraints'
+on release 1.5's layout (run r23), all without derates and behind the constraints'
 driving cell of ``clk`` (``BUFx4``): the models' insertion delay as the models give it, and the arrivals at the block's
-registers in its own timing. The model's insertion agrees with the block's own within 3.3 ps.
+registers in its own timing. The model's insertion agrees with the block's own within 3.4 ps.
 
 .. list-table::
    :header-rows: 1
@@ -105,31 +106,31 @@ registers in its own timing. The model's insertion agrees with the block's own w
      - SS (ps)
      - FF (ps)
    * - ``clk`` insertion in the model, earliest to latest
-     - 219.4 to 482.5
-     - 146.2 to 270.2
+     - 218.5 to 405.1
+     - 142.8 to 237.3
    * - ``clk`` at the host port registers (654), mean
-     - 425.7
-     - 241.6
+     - 382.5
+     - 221.8
    * - ``clk`` at the fabric port registers (654), mean
-     - 425.1
-     - 241.6
-   * - ``clk`` at all 25,940 registers, earliest to latest (mean)
-     - 386.6 to 503.2 (427.0)
-     - 218.9 to 280.4 (241.6)
+     - 382.2
+     - 221.7
+   * - ``clk`` at all 26,370 registers, earliest to latest (mean)
+     - 344.5 to 421.8 (383.4)
+     - 197.8 to 245.8 (221.9)
    * - ``clk`` at the 46 macros, earliest to latest (mean)
-     - 205.5 to 283.1 (238.8)
-     - 136.0 to 177.7 (154.2)
+     - 204.4 to 281.1 (238.0)
+     - 132.6 to 172.0 (151.2)
    * - ``reg_clk`` insertion in the model, earliest to latest
-     - 119.0 to 126.9
-     - 69.1 to 74.9
+     - 120.6 to 128.8
+     - 69.6 to 75.5
    * - ``reg_clk`` at the 84 register port registers, mean
-     - 122.8
-     - 71.1
+     - 124.5
+     - 71.5
 
-Against release 1.2 the port registers' mean arrival is about 40 ps earlier at SS and 7 ps earlier
-at FF, since both trees now take SLVT buffers (run r18). The latest register, at 503.2 ps at SS,
-is the answer flop of read data bit 0, which release 1.4 clocks through a spare buffer (plan,
-Release 1.4); release 1.3's latest was 471.5 ps. The 117 unused spare flops have tied clocks and
+Both trees take SLVT buffers (run r18). Against release 1.4 (run r21) the port registers' mean
+arrival is 43 ps earlier at SS and 20 ps earlier at FF, and the registers' spread is 77 ps at SS
+against 117 ps; release 1.4's latest register was the answer flop of read data bit 0, which its
+metal-only change clocked through a spare buffer. The 120 unused spare flops have tied clocks and
 are in none of these figures. The macros' arrivals are their clock pins', behind the memory clock
 gates.
 
@@ -142,12 +143,15 @@ Hold margin kept for integration
 
 Every mode holds at least 10 ps at FF in the block's own timing (the plan, Hold margin for
 integration): the models read hold at most a few ps more optimistic than the block itself, and flat
-timing at the top reads hold inside a block up to 6 ps worse than alone. On release 1.4's layout (run r21)
-the worst hold at FF is 16.3, 16.3 and 12.9 ps in func, bist and shift in the project's hold margin
-check, and 13.2, 13.2 and 12.9 ps in the sign-off timing, and the models' hold arcs are at most
-3.4 ps optimistic at FF and 5.1 ps at SS (the hand-off timing check). Release 1.3 (run r19) gave
-12.8, 12.8 and 12.9 ps, 13.0, 13.0 and 12.3 ps, and 3.3 and 5.1 ps.
-The most optimistic arcs at SS are fabric ATS inputs and the register port's inputs, whose short
+timing at the top reads hold inside a block up to 6 ps worse than alone. On release 1.5's layout (run r23)
+the worst hold at FF is 16.1 ps in func, bist and shift in the project's hold margin check, and
+15.6 ps in every mode in the sign-off timing, and the models' hold arcs are at most 3.6 ps
+optimistic at FF and 5.6 ps at SS (the hand-off timing check). Release 1.4 (run r21) gave 16.3,
+16.3 and 12.9 ps, 13.2, 13.2 and 12.9 ps, and 3.4 and 5.1 ps. At SS the model's hold at
+``host_ats_tx_ready`` reads 17.6 ps more pessimistic than the block's own, beyond the check's
+15 ps bound (the hand-off timing record in runs/, and run r23); a pessimistic arc costs the chip
+at most a hold buffer that it does not need.
+The most optimistic arcs are host ATS inputs at SS and the register port's inputs at FF, whose short
 paths sit right behind the ports. A port input's hold check launches from the register that the
 constraints take as the mean arrival, and each timer picks its own, so the block's own readings of
 those paths differ by up to about 4 ps; the layout is repaired to 15.5 ps in its own flow timing so
@@ -168,14 +172,14 @@ the block's pin must cover the chip's clock skew between that flop and the block
 in the chip's own timing with its derates.
 
 The block meets hold against an input that changes at the mean arrival, so every input path carries
-delay: 886 hold cells stand behind the input ports in release 1.3 (1,044 in release 1.2, 846 in
-release 1.1), and release 1.4 keeps them. This costs setup at SS. In release 1.4's sign-off timing
-(run r21), as in release 1.3's (r19), the worst setup
-paths are fabric inputs into ``u_f2h.u_ingress.a_header`` and ``u_h2f.u_ats_rx.itag_select``, at
-+25.8 ps and +26.0 ps, where hold cells take 128 and 76 ps of the 336.7 ps that the 330 ps budget
-leaves; the worst hold at FF in func is at the scan input ``scan_in[1]`` (13.2 ps). A chip that
-guarantees a minimum input delay above 0 gives the block that much setup back, but the block's
-views assume 0.
+delay: 1,153 hold cells stand behind the input ports in release 1.5 (``scripts/hold_cells.tcl``, func
+at FF, on the layout of r23; 886 in releases 1.3 and 1.4, 1,044 in release 1.2, 846 in release 1.1).
+This costs setup at SS. In release 1.5's sign-off timing (run r23) the worst setup path is the
+fabric input ``fab_rx_hdr[118]`` into ``u_f2h.u_ingress.a_header``, at +2.7 ps, where two
+``HB1xp67`` and a ``BUFx2`` hold cell take 113 ps; in release 1.4's (r21) it was another fabric
+input into the same register, at +25.8 ps. The worst hold at FF in func is at a scan input,
+``u_h2f.u_header_pipe.c3_header[48]/SI`` (15.6 ps). A chip that guarantees a minimum input delay
+above 0 gives the block that much setup back, but the block's views assume 0.
 
 Which view serves which mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -234,17 +238,16 @@ Sequences
        tester's clock edge, and ``scan_out`` is strobed 3 ns before the next one, counted from the
        mean clock arrival at the block's registers (``lanyard_ntb_shift.sdc``)
    * - scan chains
-     - 16 chains, ``scan_in[n]`` to ``scan_out[n]``: in release 1.4 chains 6 and 9 of 1,628 flops,
-       chains 3, 5, 12 and 15 of 1,627 and the other ten of 1,626 (26,024 in all, the three used
-       spare flops among them); in release 1.3 chains 3, 6, 9, 12 and 15 of 1,627 and the other
-       eleven of 1,626 (26,021). The scan flops have only QN, so bits alternate
+     - 16 chains, ``scan_in[n]`` to ``scan_out[n]``: in release 1.5 chains 2, 5, 7, 10, 13 and 15
+       of 1,654 flops and the other ten of 1,653 (26,454 in all); in release 1.3 chains 3, 6, 9, 12
+       and 15 of 1,627 and the other eleven of 1,626 (26,021). The scan flops have only QN, so bits alternate
        in polarity along a chain, and the scan description gives each flop's load and unload
        inversion
 
 Power and drop
 --------------
 
-Figures of release 1.4 (run r21) at TT, 0.7 V, from the sign-off power and static drop analysis of
+Figures of release 1.5 (run r23) at TT, 0.7 V, from the sign-off power and static drop analysis of
 the bench's workload run, with the chip grid above. The whole workload's figure, the same power
 check with no window (``make whole-power``), was measured on release 1.2's layout (run r16) and not
 run again:
@@ -257,9 +260,9 @@ run again:
      - worst drop VDD
      - worst drop VSS
    * - miss burst, 7,063.9 to 9,731.9 ns of the run (signed off)
-     - 330.6
-     - 1.31% (9.2 mV)
-     - 1.13% (7.9 mV)
+     - 331.7
+     - 1.31% (9.1 mV)
+     - 1.78% (12.5 mV)
    * - whole workload, 0 to 22,981.8 ns (power only, release 1.2)
      - 240.2
      - not analysed
@@ -268,14 +271,16 @@ run again:
 The busiest window is the workload's miss burst, in which every stall queue regfile writes and
 reads in about 96% of the cycles and every cache memory is accessed in 96 to 99% of them; the drop
 is signed off there, and the block's share of each rail is 2.5%. The worst VDD point lies at the
-write port clock gate of an f2h stall queue regfile, beside the west column, and the worst VSS
-point at an f2h cache tag memory. Release 1.3 (r19) gave the same figures to the first decimal. Release 1.2 gave 331.6 mW and 1.15% / 1.13% on the same grid;
+write port clock gate of an f2h stall queue regfile, beside the west column (17.8, 122.3 um), and
+the worst VSS point at a leaf buffer of a memory clock beside the same column (17.1, 91.8 um).
+Releases 1.3 and 1.4 (r19, r21) gave 330.6 mW and 1.31% / 1.13%, with the worst VSS point at an
+f2h cache tag memory. Release 1.2 gave 331.6 mW and 1.15% / 1.13% on the same grid;
 the spare cells and their tie cells take under 0.05 mW, and the decap cells, which have no Liberty
 view, are in none of these figures. Release 1.1 gave 359.4 mW in the burst and 324.4 mW over the
 whole workload, with 1.99% / 2.01%: from release 1.2 each cache and window memory is clocked only
 in the cycles that access it (Memory clock gates). Under the specification's macro figures alone,
 without the Liberty views' clock pin energy on top (``make spec-reading``), release 1.2's burst gave
-146.7 mW and a drop of 1.03% on VDD and 0.93% on VSS; it was not run on release 1.3. The whole
+146.7 mW and a drop of 1.03% on VDD and 0.93% on VSS; it was not run on later releases. The whole
 workload's power is measured, not signed off.
 
 Spare cells and decap fill
@@ -298,7 +303,7 @@ ports or in the timing views.
   register of the design, and a register clock pin that is neither clocked nor constant still
   fails.
 - The hand-off netlist holds the spare and tie cells, which take under 0.05 mW (Power and drop).
-- The empty sites hold 49,207 decap cells (DECAPx10 down to DECAPx1, 8,928 um2, 90.3% of the
+- The empty sites hold 47,416 decap cells (DECAPx10 down to DECAPx1, 8,434.5 um2, 89.7% of the
   filled sites) and fillers in the rest. They are in no power or drop figure (What rests on
   estimates).
 

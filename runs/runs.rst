@@ -238,6 +238,29 @@ it ran. Each run that decided something has a record beside this table.
      - 0
      - 101,650, 16,954
 
-``layout.png`` is release 1.4's ``build/eco/final.png`` of r21, reduced three times by
-``scripts/shrink_picture.py``. ``signoff.csv`` holds the figures that r21 recorded with
+   * - r22
+     - 5583153 to ed95ebb
+     - release 1.5's first layouts, three trials (release 1.4's RTL as a layout, a stop at the clock
+       tree, the kept layout) and a trial release run: SIGNOFF PASS, one hand-off model check
+       failed, three own checks failed on a make race
+     - +13.1 (sign-off +2.7)
+     - 0
+     - +16.1 (sign-off +15.6)
+     - 0
+     - 0
+     - 0
+     - 106,356, 17,434
+   * - r23
+     - 14c0549 (release 1.5)
+     - release: whole sign-off and ``--release``
+     - +13.1 (sign-off +2.7)
+     - 0
+     - +16.1 (sign-off +15.6)
+     - 0
+     - 0
+     - 0
+     - 106,356, 17,434
+
+``layout.png`` is release 1.5's ``build/flow/final.png`` of r23, reduced three times by
+``scripts/shrink_picture.py``. ``signoff.csv`` holds the figures that r23 recorded with
 ``--record``, against which the sign-off command's ``record`` check compares later runs.
