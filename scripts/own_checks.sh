@@ -30,10 +30,11 @@ own_checks() {
             ;;
     esac
 
-    # The bench is compiled at -O1, as the sign-off command compiles its own. Make hands these
-    # settings down to Verilator's makefile, and they halve the compile (274 s to 125 s on 4
-    # cores). One large file of the model takes most of it, so 4 cores do as well as 8.
-    start_step bench 20 $sources -- make $bench BENCH_JOBS=4 OPT_FAST=-O1 OPT_GLOBAL=-O1
+    # The bench's model is compiled at -O0 and Verilator's runtime at -O1; make hands these
+    # settings down to Verilator's makefile. Release 1.5's bench puts its tests in one coroutine of
+    # about 137,000 lines, which took the C++ compiler 24 minutes at -O1 and stopped CI at this
+    # step's limit; at -O0 the build and its twelve runs took 5.2 minutes on 4 cores.
+    start_step bench 20 $sources -- make $bench BENCH_JOBS=4 OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1
 
     start_step xcheck 10 $sources -- make xcheck
 
