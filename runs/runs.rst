@@ -260,6 +260,16 @@ it ran. Each run that decided something has a record beside this table.
      - 0
      - 0
      - 106,356, 17,434
+   * - r24
+     - 300d75b
+     - the test command on a fresh clone: 20 steps passed (release 1.5's layout of r23)
+     - +13.1
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 
+     - 106,356, 17,434
 
 ``layout.png`` is release 1.5's ``build/flow/final.png`` of r23, reduced three times by
 ``scripts/shrink_picture.py``. ``signoff.csv`` holds the figures that r23 recorded with
