@@ -294,7 +294,7 @@ These received messages are taken from the port, have no other effect, and count
   completion to a request sent before a core reset (other epoch) and a second completion to one
   request (a completion that a stale entry discards before requesting again is not counted);
 - an Invalidation Request whose ITag is still outstanding (taken, and its Invalidation Completion
-  not yet presented on ``*_ats_tx``).
+  not presented on ``*_ats_tx`` by the cycle after this request is taken).
 
 A request epoch advances by one each time a core reset's scrub completes. It is not cleared by the
 reset. A completion to a request made 16 completed scrubs earlier can therefore match a new
