@@ -7,6 +7,8 @@ SYNTH = $(SYNTH_PROGRAM) tools/synth.tcl
 LAYOUT_PROGRAM := laypnr
 LAYOUT_THREADS := 8
 LAYOUT = $(LAYOUT_PROGRAM) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
+# The router's own settings for the session that writes a timing model (flow/handoff.tcl).
+LAYOUT_MODEL_HOOK := tools/model_hook.tcl
 
 # Versions go into the stage keys, so a new program reruns the stages it serves.
 TOOL_VERSIONS := $(shell $(SYNTH_PROGRAM) --version 2>/dev/null | head -1) $(shell $(LAYOUT_PROGRAM) -version 2>/dev/null)
