@@ -48,8 +48,10 @@ $(HANDOFF_DIR)/model/func.sdc: constraints/func.sdc constraints/common.sdc
 	grep -q '^source $(@D)/common.sdc$$' $@
 	! grep -q set_driving_cell $@ $(@D)/common.sdc
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_LAYOUT) $(FINAL_SPEF) $(HANDOFF_DIR)/model/func.sdc $(HANDOFF_SCRIPTS)
-	$(call run_handoff,model,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_DIR)/model/func.sdc)
+# The router's own settings for the model session stand in the hook that the make include of the
+# programs names (LAYOUT_MODEL_HOOK).
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_LAYOUT) $(FINAL_SPEF) $(HANDOFF_DIR)/model/func.sdc $(HANDOFF_SCRIPTS) $(LAYOUT_MODEL_HOOK)
+	$(call run_handoff,model,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_DIR)/model/func.sdc HANDOFF_HOOK=$(LAYOUT_MODEL_HOOK))
 
 # CONSTRAINTS
 $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_LAYOUT) $(FINAL_SPEF) constraints/%.sdc constraints/common.sdc $(HANDOFF_SCRIPTS)

@@ -48,6 +48,10 @@ switch $view {
     set ::clock_tree_built 1
     read_sdc $::env(HANDOFF_SDC)
     read_spef $layout_spef
+    # The router's own settings for a model (HANDOFF_HOOK, named by the make include of the
+    # programs) have it time the block as the sign-off timer does. A model session without them
+    # fails rather than write another reading.
+    source $::env(HANDOFF_HOOK)
     write_timing_model -corner $corner -library_name ${top}_$corner -cell_name $top $output
   }
   sdc {
