@@ -13,6 +13,19 @@ LAYOUT_MODEL_HOOK := tools/model_hook.tcl
 # Versions go into the stage keys, so a new program reruns the stages it serves.
 TOOL_VERSIONS := $(shell $(SYNTH_PROGRAM) --version 2>/dev/null | head -1) $(shell $(LAYOUT_PROGRAM) -version 2>/dev/null)
 
+# JOINT INPUTS
+# The router's two readings of gate inputs that carry one signal, on the release's final layout,
+# at both corners (joint_inputs.tcl); joint_inputs.txt keeps the output of the last run.
+.PHONY: joint-inputs
+joint-inputs: release-finish
+	@mkdir -p build/joint
+	@for corner in SS FF; do \
+	  JOINT_CORNER=$$corner LAYOUT_DB=$(FINAL_DIR)/final.odb LAYOUT_SPEF=$(FINAL_SPEF) \
+	    $(LAYOUT) tools/joint_inputs.tcl > build/joint/$$corner.log 2>&1 \
+	    || { tail -5 build/joint/$$corner.log; exit 1; }; \
+	  grep '^joint' build/joint/$$corner.log; \
+	done
+
 include tools/equiv.mk
 include tools/checks.mk
 
