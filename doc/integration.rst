@@ -145,17 +145,28 @@ Every mode holds at least 10 ps at FF in the block's own timing (the plan, Hold 
 integration): the models read hold at most a few ps more optimistic than the block itself, and flat
 timing at the top reads hold inside a block up to 6 ps worse than alone. On release 1.5's layout (run r23)
 the worst hold at FF is 16.1 ps in func, bist and shift in the project's hold margin check, and
-15.6 ps in every mode in the sign-off timing, and the models' hold arcs are at most 3.6 ps
-optimistic at FF and 5.6 ps at SS (the hand-off timing check). Release 1.4 (run r21) gave 16.3,
-16.3 and 12.9 ps, 13.2, 13.2 and 12.9 ps, and 3.4 and 5.1 ps. At SS the model's hold at
-``host_ats_tx_ready`` reads 17.6 ps more pessimistic than the block's own, beyond the check's
-15 ps bound (the hand-off timing record in runs/, and run r23); a pessimistic arc costs the chip
-at most a hold buffer that it does not need.
-The most optimistic arcs are host ATS inputs at SS and the register port's inputs at FF, whose short
-paths sit right behind the ports. A port input's hold check launches from the register that the
-constraints take as the mean arrival, and each timer picks its own, so the block's own readings of
-those paths differ by up to about 4 ps; the layout is repaired to 15.5 ps in its own flow timing so
-that every reading keeps the 10 ps. The chip may use up to 10 ps of that hold for its own effects
+15.6 ps in every mode in the sign-off timing. The models, written from that layout by the present
+commit, read hold at most 3.9 ps optimistic at FF and 5.8 ps at SS, and at most 3.4 ps (FF) and
+3.8 ps (SS) pessimistic (the hand-off timing check, run r25). Release 1.4 (run r21) gave 16.3,
+16.3 and 12.9 ps, 13.2, 13.2 and 12.9 ps, and 3.4 and 5.1 ps optimistic.
+
+The models time the inputs of a gate that carry one signal one by one, as the block's sign-off
+does. Synthesis ties two or more inputs of one gate to one net in 16,389 cells, and such inputs
+switch together in the silicon, which moves the gate's delay off its tables. The layout program can
+time them so: on the block's func paths from its ports the largest such effect in the models is at
+``host_ats_tx_ready``, whose inverted copy drives inputs A2 and A3 of one OA331, where the falling
+input's hold reads 62.9 ps at SS and 29.1 ps at FF with the inputs switching together, against
+77.1 ps and 36.9 ps one by one (run r25, the tools notes on timing models). Read with the inputs
+switching together, that port's hold slack is 14.2 ps (SS) and 7.7 ps (FF) less than the models
+give, and the hold and setup slack of ``fab_tx_ready`` and ``host_tx_ready`` 3.6 to 10.1 ps less at
+SS; every other port arc moves by about 1 ps or less (run r25). The 29.1 ps at FF stays above the
+10 ps kept for integration.
+
+The most optimistic arcs are the register port's inputs at both corners and host ATS inputs at SS,
+whose short paths sit right behind the ports. A port input's hold check launches from the
+register that the constraints take as the mean arrival, and each timer picks its own, so the
+block's own readings of those paths differ by up to about 4 ps; the layout is repaired to 15.5 ps
+in its own flow timing so that every reading keeps the 10 ps. The chip may use up to 10 ps of that hold for its own effects
 at the ports and inside the block.
 
 The models hold the block's arcs without derates. The chip applies its own cell and net derates to

@@ -430,12 +430,13 @@ block's ports or inside it a little differently from the block's own timing, so 
 hold margin at FF in every mode.
 
 - The models read hold at most 3.2 ps more optimistic than the block's own timing of the same
-  ports at FF on r09 (the hand-off timing record in runs/), 3.4 ps on r11 and 3.6 ps on release
-  1.1's layout (r15).
+  ports at FF on r09 (the hand-off timing record in runs/), 3.4 ps on r11, 3.6 ps on release
+  1.1's layout (r15) and 3.9 ps on release 1.5's, with the models of the present commit (r25).
 - Flat timing of an ASAP7 top read hold inside a block 4 to 6 ps worse than the block timed alone
   (the sign-off tool's notes on closing, ASAP7 at 20,000 cells and more). The plan takes 6 ps.
-- 3.6 + 6 = 9.6 ps, rounded up to 10 ps. Every mode must hold at least 10 ps at FF, and the
-  project's own hold margin check (``scripts/check_hold_margin.tcl``) fails the layout otherwise.
+- 3.6 + 6 = 9.6 ps, rounded up to 10 ps; release 1.5's 3.9 ps gives 9.9 ps, still within it.
+  Every mode must hold at least 10 ps at FF, and the project's own hold margin check
+  (``scripts/check_hold_margin.tcl``) fails the layout otherwise.
 - Repair aims above it: 12 ps on placement and global routes, where detailed routing still takes
   up to 9 ps away, and 15.5 ps on the extracted wires. A port input's hold check launches from the
   register that the constraints take as the mean arrival, and each timer picks its own: on release

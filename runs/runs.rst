@@ -270,6 +270,17 @@ it ran. Each run that decided something has a record beside this table.
      - 0
      - 
      - 106,356, 17,434
+   * - r25
+     - 023b956
+     - ``make signoff`` on a fresh clone, exit 0: SIGNOFF PASS, every hand-off check passed with the
+       models taken input by input (release 1.5's layout of r23)
+     - +13.1
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 
+     - 106,356, 17,434
 
 ``layout.png`` is release 1.5's ``build/flow/final.png`` of r23, reduced three times by
 ``scripts/shrink_picture.py``. ``signoff.csv`` holds the figures that r23 recorded with

@@ -51,9 +51,13 @@ The `CTRL` register of release 1.4 is synthesized with the rest of the RTL. The 
 run holds the new tests (`SHIFT` changes with headers in flight, and pending fills to a set that
 holds 0 to 8 valid ways, with each PTT entry as the last fill of a full set); both faults fail it
 on release 1.4's RTL. Its release run r23, from a fresh clone of 14c0549, gave SIGNOFF PASS in
-`make signoff RECORD=1` (29 checks passed, the own checks 11 of 11, one hand-off check failed:
-Status), and `signoff run --release` SIGNOFF PASS (30 checks passed, record 30 of 30, nothing open). The commits after 14c0549 change only documents,
-run records and a log excerpt.
+`make signoff RECORD=1` (29 checks passed, the own checks 11 of 11, every hand-off check but the
+SS timing model's, which failed on pessimism), and `signoff run --release` SIGNOFF PASS (30 checks
+passed, record 30 of 30, nothing open). The commits after 14c0549 change documents, run records,
+log excerpts, a probe (`make joint-inputs`) and the session that writes the timing models, which
+now takes the inputs of a gate that carry one signal one by one, as sign-off does
+(tools/README.rst). The layout is r23's; from a fresh clone of 023b956 `make signoff` passed every
+hand-off check and the sign-off command, and exited with 0 (r25).
 
 Release 1.4 (391ec8d) added the `CTRL` register with `FILL_OFF` as a metal-only change on release
 1.3's base layers, from 41 spares (r21). Release 1.3 (860f615) laid down those base layers: 1,200
@@ -79,7 +83,7 @@ release run r23, with release 1.4's (r21) beside them. Run records are in [runs/
 | clock | 666.7 ps (1.5 GHz) | setup +2.7 ps at SS in func and bist (fabric input `fab_rx_hdr[118]` into `u_f2h.u_ingress.a_header`); shift at 10 ns, +5.2 ns | +25.8 ps; shift +5.1 ns |
 | hold | 8 ps uncertainty, SS, TT and FF | +15.6 ps at FF in every mode; +25.0 ps at TT, +31.6 ps at SS | +13.2 ps at FF (+12.9 in shift) |
 | hold margin kept for integration | 10 ps at FF in every mode (plan) | sign-off 15.6 / 15.6 / 15.6 ps; own check 16.1, 16.1, 16.1 ps | 13.2 / 13.2 / 12.9; 16.3, 16.3, 12.9 ps |
-| timing models against the block | within the integration margin | hold at most +5.6 ps optimistic at SS, +3.6 ps at FF; insertion within 3.4 ps; the model check fails at SS on pessimism, 17.6 ps against a bound of 15.0 (Status) | +5.1 / +3.4 ps; passing |
+| timing models against the block | within the integration margin | hold at most +5.8 ps optimistic at SS, +3.9 ps at FF, at most 3.8 / 3.4 ps pessimistic; insertion within 3.4 ps; passing (models of the present commit, r25) | +5.1 / +3.4 ps; passing |
 | port budgets | 270 ps host, 330 ps fabric, 1.6 ns register port | met (sign-off `sdc`, `slack`, `clocks`) | met |
 | port registers | within 30 ps of the mean clock arrival | 8.8 ps at SS | 7.8 ps |
 | hit throughput | 1 header per cycle per direction | 1.0000 both directions, also with the stall queue occupied | same |
@@ -106,7 +110,7 @@ window enable for power (the plan, Clocks and Power), release 1.4's `CTRL` regis
 1.5's two mends (the plan, Release 1.5); the testbench (ten runs on release 1.3's `tb/`, twelve on
 the patched copy of releases 1.4 and 1.5, all passing); both protocol models; the flow from
 synthesis to GDS at full size with every mode timed and repaired at SS and FF and no router marker;
-equivalence of the final netlist with the RTL; the hand-off views with their checks but one (below);
+equivalence of the final netlist with the RTL; the hand-off views with all their checks (r25);
 the integration notes; releases 1.0 (r12), 1.1 (r15), 1.2 (r17), 1.3 (r19), 1.4 (r21) and 1.5
 (r23). Release 1.5's first layout stopped at the clock tree, where a hold buffer had become a leaf
 driver of the test clock mux; the tree stage now frees the hold buffers only for timing repair
@@ -114,15 +118,15 @@ driver of the test clock mux; the tree stage now frees the hold buffers only for
 
 Open, or passed with little to spare:
 
-- The hand-off check of the SS timing model fails on pessimism: the model's hold at
-  `host_ats_tx_ready` (fall) reads 17.6 ps worse than the flat block's, against a bound of 15.0 ps,
-  while its most optimistic hold arc (+5.6 ps, `host_ats_rx_msg[15]`) keeps within the 6.0 ps
-  allowed. The path runs through an `OA331` with two inputs on one net into
-  `u_f2h.u_ats_tx.ats_tx_valid`, whose flat hold at SS is 68 ps or more, and the model's fall check
-  sits about 5 ps above its rise check where the flat block's sits 8.7 ps below. A pessimistic hold
-  arc costs the chip at most hold buffers that it does not need; the check is kept as it is, so
-  `make handoff` and `make signoff` exit with an error while the sign-off command passes (r22,
-  r23). The FF model passes (at most 10.8 ps pessimistic, +3.6 ps optimistic).
+- Synthesis ties two or more inputs of one gate to one net in 16,389 cells. Such inputs switch
+  together, which moves the gate's delay off its tables; the sign-off timer and the timing models
+  take them one by one, and the router's own timing, which the flow repairs with, takes them as
+  switching together. In the router's timing the two readings move the block's worst setup and
+  hold in func by at most 2.0 ps (setup at FF), but the falling hold of `host_ats_tx_ready`, behind
+  an OA331 with two inputs on one net, reads 62.9 ps at SS and 29.1 ps at FF switching together,
+  against 77.1 and 36.9 ps one by one, so the models, like sign-off, give that port's hold arc
+  14.2 ps (SS) and 7.7 ps (FF) more than the switching-together reading (run r25, tools/README.rst
+  and integration notes). No check of the project compares the two readings.
 - Setup at SS is +2.7 ps in func and bist, on the fabric input `fab_rx_hdr[118]`, whose 330 ps
   budget carries three hold cells; the flow's own timing read the fabric inputs at +15.9 ps or more,
   with another register as the ports' mean arrival. Release 1.4 had +25.8 ps on the same kind of
