@@ -127,6 +127,9 @@ Open, or passed with little to spare:
   against 77.1 and 36.9 ps one by one, so the models, like sign-off, give that port's hold arc
   14.2 ps (SS) and 7.7 ps (FF) more than the switching-together reading (run r25, tools/README.rst
   and integration notes). No check of the project compares the two readings.
+- The SS timing model's most optimistic hold arc, at the register port input `reg_wdata[15]`
+  (falling), is +5.8 ps against the model check's bound of 6.0 ps (r25; +4.9 ps with the models
+  of ad3bcb9).
 - Setup at SS is +2.7 ps in func and bist, on the fabric input `fab_rx_hdr[118]`, whose 330 ps
   budget carries three hold cells; the flow's own timing read the fabric inputs at +15.9 ps or more,
   with another register as the ports' mean arrival. Release 1.4 had +25.8 ps on the same kind of
